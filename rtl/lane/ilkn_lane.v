@@ -246,6 +246,7 @@ module ilkn_lane #(
         .write_gray     (write_gray),
         .entries        (entries),
         .pop            (rd_pop),
+        .scan_en        (scan_en),
         .read_gray      (read_gray),
         .read_data      (rd_data),
         .level          (level),

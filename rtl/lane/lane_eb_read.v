@@ -8,6 +8,7 @@ module lane_eb_read #(
     input  wire [POINTER_WIDTH-1:0] write_gray,
     input  wire [EB_DEPTH*65-1:0]   entries,
     input  wire                     pop,
+    input  wire                     scan_en,
     output reg  [POINTER_WIDTH-1:0] read_gray,
     output reg  [64:0]              read_data,
     output reg  [4:0]               level,
@@ -35,6 +36,10 @@ module lane_eb_read #(
     reg  [64:0]              head_word;
     wire                     empty;
     wire                     take;
+    wire                     pop_clk;
+    wire [POINTER_WIDTH-1:0] pointer_after_pop;
+    wire [EB_DEPTH-1:0]      select_after_pop;
+    wire [POINTER_WIDTH-1:0] gray_after_pop;
     wire [POINTER_WIDTH:0]   difference;
     wire [POINTER_WIDTH:0]   used;
 
@@ -96,16 +101,30 @@ module lane_eb_read #(
     assign take = pop & ~empty;
     assign pointer_step = (read_pointer == LAST_POINTER) ? {POINTER_WIDTH{1'b0}} : read_pointer + 1'b1;
 
+    // values after a pop, with the empty test already applied, so that rd_pop only enables
+    assign pointer_after_pop = empty ? read_pointer : pointer_step;
+    assign select_after_pop = empty ? read_select : {read_select[EB_DEPTH-2:0], read_select[EB_DEPTH-1]};
+    assign gray_after_pop = empty ? read_gray : gray_encode(pointer_step);
+
+    // rd_pop reaches the registers that it moves through a clock gate, since an enable at each of
+    // their hundred or so inputs takes more of its 200 ps than the partition has
+    clock_gate u_pop_gate (
+        .clk         (clk),
+        .enable      (pop | flush),
+        .test_enable (scan_en),
+        .gated_clk   (pop_clk)
+    );
+
     // read pointer, and the Gray pointer that launches it on the pop edge
-    always @(posedge clk) begin
+    always @(posedge pop_clk) begin
         if (flush) begin
             read_pointer <= {POINTER_WIDTH{1'b0}};
             read_select <= {{(EB_DEPTH-1){1'b0}}, 1'b1};
             read_gray <= gray_encode({POINTER_WIDTH{1'b0}});
-        end else if (take) begin
-            read_pointer <= pointer_step;
-            read_select <= {read_select[EB_DEPTH-2:0], read_select[EB_DEPTH-1]};
-            read_gray <= gray_encode(pointer_step);
+        end else begin
+            read_pointer <= pointer_after_pop;
+            read_select <= select_after_pop;
+            read_gray <= gray_after_pop;
         end
     end
 
@@ -135,10 +154,10 @@ module lane_eb_read #(
     end
 
     // read port register, all zero on a pop from an empty buffer
-    always @(posedge clk) begin
+    always @(posedge pop_clk) begin
         if (flush) begin
             read_data <= 65'd0;
-        end else if (pop) begin
+        end else begin
             read_data <= empty ? 65'd0 : head_word;
         end
     end

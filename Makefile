@@ -31,6 +31,7 @@ ci:
 	scripts/ci.sh
 
 include scripts/checks.mk
+include scripts/coverage.mk
 
 # placed database against constraints, macros and supplies
 .PHONY: check-place-lane check-place-top check-place-demo

@@ -31,6 +31,7 @@ verdict() {
 
 step model python3 -m unittest discover -s model -p 'test_*.py'
 step lane_unit make lane-unit
+step coverage scripts/coverage.sh
 step lane_function verdict build/signoff/ci_lane signoff/ilkn_lane.toml --only lock,design,bench,mutants
 step top_function verdict build/signoff/ci_rx signoff/ilkn_rx.toml --only lock,design,bench,mutants
 step lane_place make lane-place

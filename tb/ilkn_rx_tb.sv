@@ -9,6 +9,10 @@ module ilkn_rx_tb;
   localparam int LOOP_DEPTH = 512;
   // skew tolerance in words, EB_DEPTH - 8 at the partition's depth of 30
   localparam int SKEW_TOLERANCE = 22;
+  // block lock again after a slipped bit: one block cut across it, 31 to lose the lock, one slip, two not judged
+  // and 64 to lock, 99 blocks of 67 bits at 32 bits an rx_clk cycle, plus 40 ns for the lock flag's crossing into
+  // core_clk and two reads of LANE_LOCK
+  localparam real RELOCK_NS = 99.0 * 67.0 / 32.0 * 2.0 * RX_HALF + 40.0;
   localparam logic [63:0] SYNC_WORD = 64'h78F6_78F6_78F6_78F6;
   localparam logic [63:0] SKIP_WORD = 64'h1E1E_1E1E_1E1E_1E1E;
   localparam logic [31:0] CRC32_POLY = 32'h1EDC_6F41;
@@ -172,15 +176,28 @@ module ilkn_rx_tb;
   logic [7:0] rx_clk_enable = 8'hFF;
   real rx_phase [8] = '{0.05, 0.66, 0.21, 1.03, 0.47, 0.88, 0.13, 0.39};
 
+  // a stopped clock is held low
+  bit core_clk_run = 1'b1;
+  logic [7:0] rx_clk_run = 8'hFF;
+
   initial begin
     core_clk = 1'b0;
-    forever #(CORE_HALF) core_clk = ~core_clk;
+    forever begin
+      #(CORE_HALF) core_clk = ~core_clk;
+      if (!core_clk && !core_clk_run) wait (core_clk_run);
+    end
   end
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_rx_clock
     initial begin
       #(rx_phase[lane]);
-      forever #(RX_HALF) rx_clk_raw[lane] = ~rx_clk_raw[lane];
+      forever begin
+        #(RX_HALF) rx_clk_raw[lane] = ~rx_clk_raw[lane];
+        if (!rx_clk_raw[lane] && !rx_clk_run[lane]) begin
+          wait (rx_clk_run[lane]);
+          #(rx_phase[lane]);
+        end
+      end
     end
   end
 
@@ -222,6 +239,11 @@ module ilkn_rx_tb;
     mix *= 32'h2C1B_3C6D;
     mix ^= mix >> 12;
     return mix[7:0];
+  endfunction
+
+  function automatic logic [7:0] packet_byte(int id, int offset);
+    if (zero_words.exists(64'(id) * 1024 + 64'(offset / 8))) return 8'h00;
+    return payload_byte(id, offset);
   endfunction
 
   // a packet at risk may arrive with pkt_error, cut into pieces at burst boundaries; only one that may vanish can go missing
@@ -339,6 +361,14 @@ module ilkn_rx_tb;
   logic [7:0] diag_odd_mask = 8'h00;
   int control_slot = -1;
   bit lose_restarted = 1'b0;
+
+  // data words sent as zeros in one lane's slot, and the rows from which that lane's slot holds error words
+  int zero_lane = -1;
+  int error_lane = -1;
+  longint error_row = 0;
+  bit zero_slot = 1'b0;
+  int word_packet = -1;
+  bit zero_words [longint];
 
   // far-end lane-map state
   int far_state = 0;
@@ -494,11 +524,17 @@ module ilkn_rx_tb;
     bit lossy;
 
     metaframe = row / far_mf;
+    word_packet = -1;
 
     if (burst_words_left > 0) begin
       int id;
       id = burst_packet;
       payload = packet_word(id, packets[id].words_sent);
+      if (zero_slot) begin
+        payload = 64'h0;
+        zero_words[64'(id) * 1024 + 64'(packets[id].words_sent)] = 1'b1;
+      end
+      word_packet = id;
       packets[id].words_sent++;
       burst_words_left--;
       crc24_state = crc24_update(crc24_state, payload);
@@ -760,7 +796,9 @@ module ilkn_rx_tb;
         payload = scramble(lane, payload, 1'b1);
       end else begin
         if (far_mask[lane]) begin
+          zero_slot = lane == zero_lane;
           word = stream_word(row, slot, position, lanes);
+          if (lane == error_lane && row >= error_row && word_packet >= 0) mark_packet(word_packet, 1'b1, 1'b0);
           slot++;
         end else begin
           logic [63:0] idle;
@@ -800,8 +838,11 @@ module ilkn_rx_tb;
   // serializers, rx_data[31] earliest
   logic [31:0] lane_word [8];
 
-  // rows are made ahead of every lane's next two edges, in one place so the generator is built once
-  always @(posedge rx_clk_raw[0]) begin
+  // rows are made ahead of every lane's next two edges, in one place so the generator is built once, on lane 0's
+  // clock or on lane 2's while lane 0 is stopped
+  wire generator_clock = rx_clk_run[0] ? rx_clk_raw[0] : rx_clk_raw[2];
+
+  always @(posedge generator_clock) begin
     longint need;
     longint lane_need;
     if (tx_running) begin
@@ -881,7 +922,7 @@ module ilkn_rx_tb;
     length = packets[id].length;
     if (count <= 0 || start + count > (length + 7) / 8 * 8) return 1'b0;
     for (int b = 0; b < count && start + b < length; b++) begin
-      if (assembly[channel][b] != payload_byte(id, start + b)) return 1'b0;
+      if (assembly[channel][b] != packet_byte(id, start + b)) return 1'b0;
     end
     return 1'b1;
   endfunction
@@ -934,7 +975,7 @@ module ilkn_rx_tb;
         if (packets[id].offset >= packets[id].length) void'(expected_queue[channel].pop_front());
       end else begin
         if (packets[id].must_error)
-          fail($sformatf("packet %0d on channel %0d crossed a failed control word and has no error flag", id, channel));
+          fail($sformatf("packet %0d on channel %0d crossed a failed control word or a failed lane's slot and has no error flag", id, channel));
         if (switch_row >= 0 && packets[id].first_row < switch_row && packets[id].last_row >= switch_row + 3) spanning_clean++;
         void'(expected_queue[channel].pop_front());
         packets_delivered++;
@@ -1545,9 +1586,16 @@ module ilkn_rx_tb;
     check_lane_fail(16'h0002);
     repeat (1000) @(negedge core_clk);
 
-    // latest lane at the skew tolerance stops
+    // latest lane at the skew tolerance stops. its slot carries zero data words, which equal the error words
+    // that replace them, so only the error bit can flag the packets that cross the slot before the switch
+    zero_lane = 6;
+    error_lane = 6;
+    error_row = rows_made + 4;
+    while (lane_row(6) < error_row - 2) @(negedge rx_clk_raw[6]);
     hard_fail_lane(6, 0);
     expect_removal(6, 30000.0);
+    zero_lane = -1;
+    error_lane = -1;
     check_lane_fail(16'h0040);
     repeat (1500) @(negedge core_clk);
     drain(6000.0);
@@ -2249,6 +2297,7 @@ module ilkn_rx_tb;
     longint metaframe;
     real start;
     bit lost;
+    longint edges;
 
     // link down, every lane locked at the far end's length
     link_down_allowed = 1'b1;
@@ -2327,6 +2376,61 @@ module ilkn_rx_tb;
     inversion_by_header = 8'h00;
     read_register(12'h040, value);
     if (value != 32'h0) fail($sformatf("LANE_0_ERRORS %08h after lane 0 locked again on a clean stream", value));
+
+    // one bit slipped into lane 0's stream, whose inversion bit copies header bit 65, so every block is cut one
+    // bit early with an invalid header: the lock is lost within 31 blocks (fifteen left in a window, then
+    // sixteen), one block requests the slip, two are not judged and 64 valid headers lock again
+    inversion_by_header = 8'h01;
+    wait_row(rows_made + 2);
+    @(posedge rx_clk_raw[0]);
+    delay_bits[0] += 1;
+    start = $realtime;
+    lost = 1'b0;
+    do begin
+      read_register(REG_LANE_LOCK, value);
+      if (!value[0]) lost = 1'b1;
+    end while (!(lost && value[0]) && $realtime - start < 2000.0);
+    if (!lost) fail("lane 0 kept block lock with a bit slipped into its stream");
+    else if (!value[0]) fail("lane 0 did not lock again within 2000 ns of a slipped bit");
+    else if ($realtime - start > RELOCK_NS)
+      fail($sformatf("lane 0 took %0.1f ns to lock again after a slipped bit, the block-lock rule allows %0.1f", $realtime - start, RELOCK_NS));
+    else note($sformatf("lane 0 locked again %0.1f ns after a slipped bit", $realtime - start));
+    inversion_by_header = 8'h00;
+    wait_lane_lock(32'hFF00_FFFF, 32'hFF00_FFFF, 6000.0, "lane 0 after a slipped bit");
+
+    // fifteen invalid headers in every 64 blocks on lane 2 until its header count passes 2^14. the other lanes are
+    // held in reset, and their clocks and core_clk stop meanwhile to keep the run short. the stopped lanes resume
+    // where their streams have got to, so the skew is kept, and lock afresh when their reset ends
+    read_lane_errors();
+    previous = lane_errors;
+    headers_spoiled = 0;
+    header_metaframes = 0;
+    header_low = (rows_made / far_mf + 2) * far_mf + 8;
+    header_high = header_low + 1100 * far_mf;
+    header_period = far_mf;
+    header_run = 15;
+    header_lane = 2;
+    start = $realtime;
+    edges = lane_edges[2];
+    rx_rst_n = 8'h04;
+    @(negedge core_clk);
+    core_clk_run = 1'b0;
+    rx_clk_run = 8'h04;
+    while (lane_row(2) < header_high + 8) @(negedge rx_clk_raw[2]);
+    for (int lane = 0; lane < lane_total; lane++) begin
+      if (!rx_clk_run[lane]) lane_edges[lane] += lane_edges[2] - edges;
+    end
+    rx_clk_run = 8'hFF;
+    core_clk_run = 1'b1;
+    header_lane = -1;
+    note($sformatf("%0d invalid headers on lane 2 in %0.1f ns", headers_spoiled, $realtime - start));
+    repeat (200) @(negedge core_clk);
+    rx_rst_n = 8'hFF;
+    wait_lane_lock(32'hFF00_FFFF, 32'hFF00_FFFF, 8000.0, "lanes after the run of header errors on lane 2");
+    read_lane_errors();
+    if (lane_errors[2] != {previous[2][31:16] + 16'(headers_spoiled), previous[2][15:0] + 16'(header_metaframes)})
+      fail($sformatf("LANE_2_ERRORS %08h after %0d invalid headers in %0d metaframes, %08h expected", lane_errors[2], headers_spoiled,
+                     header_metaframes, {previous[2][31:16] + 16'(headers_spoiled), previous[2][15:0] + 16'(header_metaframes)}));
 
     // two metaframe lengths in succession: 80 words loses frame lock on every lane, 64 brings it back
     write_register(REG_METAFRAME, 32'd79);
@@ -2652,7 +2756,7 @@ module ilkn_rx_tb;
       "workload": limit = 25000.0;
       "lane_removal": limit = 60000.0;
       "short_packets": limit = 25000.0;
-      "axi": limit = 60000.0;
+      "axi": limit = 260000.0;
       default: limit = 50000.0;
     endcase
     note($sformatf("test %s seed %0d", test_name, seed));

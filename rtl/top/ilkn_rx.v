@@ -110,7 +110,6 @@ module ilkn_rx (
     wire [3:0]   active_count;
     wire [23:0]  lane_select;
     wire         align_enable;
-    wire         align_restart;
     wire         lane_fail_any;
     wire         armed;
     wire [2:0]   request_lane;
@@ -437,7 +436,6 @@ module ilkn_rx (
         .rst             (top_rst[0]),
         .cfg_mf_len      (cfg_mf_len),
         .align_enable    (align_enable),
-        .align_restart   (align_restart),
         .active_mask     (active_mask),
         .next_mask       (next_mask),
         .lane_level      (lane_level),
@@ -487,7 +485,6 @@ module ilkn_rx (
         .next_mask       (next_mask),
         .mapped          (mapped),
         .align_enable    (align_enable),
-        .align_restart   (align_restart),
         .lane_fail_any   (lane_fail_any),
         .tx_lane_status  (tx_lane_status),
         .tx_link_up      (tx_link_up),

@@ -7,7 +7,6 @@ module rx_deskew #(
     input  wire         rst,
     input  wire [10:0]  cfg_mf_len,
     input  wire         align_enable,
-    input  wire         align_restart,
     input  wire [7:0]   active_mask,
     input  wire [7:0]   next_mask,
     input  wire [39:0]  lane_level,
@@ -187,7 +186,7 @@ module rx_deskew #(
             end
 
             always @(posedge clk) begin
-                if (rst | (state == STATE_IDLE) | align_restart) begin
+                if (rst | (state == STATE_IDLE)) begin
                     fail_mask[i] <= 1'b0;
                     stat_hard_fail[i] <= 1'b0;
                 end else begin
@@ -261,10 +260,6 @@ module rx_deskew #(
     always @(posedge clk) begin
         if (rst | ~align_enable) begin
             state <= STATE_IDLE;
-            lock_timer <= {LOCK_WAIT_BITS{1'b0}};
-            aligned <= 1'b0;
-        end else if (align_restart) begin
-            state <= STATE_WAIT;
             lock_timer <= {LOCK_WAIT_BITS{1'b0}};
             aligned <= 1'b0;
         end else begin

@@ -24,7 +24,6 @@ module rx_lane_map (
     output reg  [7:0]  next_mask,
     output reg         mapped,
     output reg         align_enable,
-    output reg         align_restart,
     output reg         lane_fail_any,
     output wire [7:0]  tx_lane_status,
     output wire        tx_link_up,
@@ -292,13 +291,11 @@ module rx_lane_map (
             active_count <= 4'd0;
             lane_select <= 24'd0;
             align_enable <= 1'b0;
-            align_restart <= 1'b0;
             armed <= 1'b0;
             armed_lane <= 3'd0;
             armed_target <= 8'd0;
             protocol_error <= 1'b0;
         end else begin
-            align_restart <= 1'b0;
             protocol_error <= arm_error & ~lose_map;
             if (~mapped) begin
                 was_aligned <= 1'b0;

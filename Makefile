@@ -32,6 +32,8 @@ ci:
 
 include scripts/checks.mk
 include scripts/coverage.mk
+include scripts/scan_shift.mk
+include scripts/metrics.mk
 
 # placed database against constraints, macros and supplies
 .PHONY: check-place-lane check-place-top check-place-demo

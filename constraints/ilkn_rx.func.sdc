@@ -102,10 +102,10 @@ if {[llength [get_cells -quiet {u_lane0/*}]]} {
 
 # scan ports
 # with scan_en at 0 the chains carry no functional data, and their ends are only bounded here; shift
-# mode times them against scan_clk. The inputs take a core_clk reference, or the timer counts the
-# first flop of each chain as an unconstrained endpoint despite the bound
-set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside 0.0 [get_ports {scan_in[*]}]
+# mode times them against scan_clk. The inputs take a core_clk reference at the port, or the timer
+# counts the first flop of each chain as an unconstrained endpoint despite the bound; the tree's mean
+# arrival would take more than the bound itself
+set_input_delay 0.0 -clock core_clk [get_ports {scan_in[*]}]
 set_max_delay 500.0 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}] ;# chain input, unused while scan_en is 0
 set_max_delay 500.0 -ignore_clock_latency -to [get_ports {scan_out[*]}]

@@ -647,8 +647,11 @@ when its clock stops, or by the stall rule of `Stall threshold T`_.
 Lanes outside the row, inactive or failed, are drained: each is popped
 whenever it has a word available, and its words are discarded. A failed
 lane's slots in the row are filled with error words, so the other lanes keep
-their alignment. An error word is handled downstream as a data word with the
-error bit set, and the CRC24 span that contains it fails.
+their alignment. An error word is handled downstream as a data word of all
+zeros with the error bit set. CRC24 is computed over the words as they
+arrive, so the span that contains an error word fails unless the lost word
+was itself all zeros. Every packet with a byte in an error word is delivered
+with ``pkt_error``, whatever the CRC24 result.
 
 An overflow pulse of an active lane is recorded in LANE_FAIL only when no
 other active lane has been empty in that cycle or the two before it, so a lane

@@ -12,7 +12,7 @@ LANE_SYNTH = build/ilkn_lane/orfs/results/asap7/ilkn_lane/base/1_synth.odb
 TOP_SYNTH = build/ilkn_rx/orfs/results/asap7/ilkn_rx/base/1_synth.odb
 LANE_ABSTRACT = build/ilkn_lane/ilkn_lane.lef
 
-.PHONY: lane-synth lane-place lane-cts lane-grt top-synth top-place flow-place FORCE
+.PHONY: lane-synth lane-place lane-cts lane-grt lane-route lane-views top-cts top-grt top-route flow-route top-synth top-place flow-place FORCE
 
 # each stage depends on a stamp of its sources' contents, so a fresh checkout with an old
 # build/ reruns only the stages whose sources changed
@@ -27,10 +27,17 @@ build/ilkn_lane/place.inputs: INPUTS = flow/scripts/lane_place.tcl flow/scripts/
 build/ilkn_lane/cts.inputs: INPUTS = flow/scripts/lane_cts.tcl flow/scripts/procs.tcl flow/scripts/report_timing.tcl constraints/ilkn_lane.func.sdc flow/ilkn_lane/config.mk
 build/ilkn_lane/abstract.inputs: INPUTS = flow/scripts/lane_abstract.tcl
 build/ilkn_lane/grt.inputs: INPUTS = flow/scripts/lane_grt.tcl flow/scripts/procs.tcl flow/scripts/report_timing.tcl constraints/ilkn_lane.func.sdc flow/ilkn_lane/config.mk
+build/ilkn_lane/route.inputs: INPUTS = flow/scripts/lane_route.tcl flow/scripts/procs.tcl constraints/ilkn_lane.func.sdc flow/ilkn_lane/config.mk
+build/ilkn_lane/final.inputs: INPUTS = flow/scripts/lane_final.tcl flow/scripts/sweep.tcl flow/scripts/procs.tcl flow/scripts/report_timing.tcl constraints/ilkn_lane.func.sdc
+build/%/gds.inputs: INPUTS = flow/scripts/gds.sh
 build/ilkn_rx/synth.inputs: INPUTS = $(TOP_RTL) constraints/ilkn_rx.func.sdc flow/ilkn_rx/config.mk flow/flow.mk
 build/ilkn_rx/floorplan.inputs: INPUTS = flow/scripts/top_floorplan.tcl flow/scripts/procs.tcl flow/scripts/load.tcl
 build/ilkn_rx/pdn.inputs: INPUTS = flow/scripts/top_pdn.tcl
 build/ilkn_rx/place.inputs: INPUTS = flow/scripts/top_place.tcl flow/scripts/procs.tcl flow/scripts/report_timing.tcl constraints/ilkn_rx.func.sdc flow/ilkn_rx/config.mk
+build/ilkn_rx/cts.inputs: INPUTS = flow/scripts/top_cts.tcl flow/scripts/procs.tcl flow/scripts/report_timing.tcl constraints/ilkn_rx.func.sdc flow/ilkn_rx/config.mk
+build/ilkn_rx/grt.inputs: INPUTS = flow/scripts/top_grt.tcl flow/scripts/procs.tcl flow/scripts/report_timing.tcl constraints/ilkn_rx.func.sdc flow/ilkn_rx/config.mk
+build/ilkn_rx/route.inputs: INPUTS = flow/scripts/top_route.tcl flow/scripts/procs.tcl constraints/ilkn_rx.func.sdc flow/ilkn_rx/config.mk
+build/ilkn_rx/final.inputs: INPUTS = flow/scripts/top_final.tcl flow/scripts/sweep.tcl flow/scripts/procs.tcl flow/scripts/report_timing.tcl constraints/ilkn_rx.func.sdc
 build/%/picture.inputs: INPUTS = flow/scripts/picture.tcl
 
 # lane partition
@@ -54,8 +61,18 @@ build/ilkn_lane/5_cts.odb: build/ilkn_lane/4_place.odb build/ilkn_lane/cts.input
 build/ilkn_lane/6_grt.odb: build/ilkn_lane/5_cts.odb build/ilkn_lane/grt.inputs
 	$(OPENROAD) -log build/ilkn_lane/6_grt.log flow/scripts/lane_grt.tcl
 
-# the top is built against the partition's views from after its clock tree
-$(LANE_ABSTRACT): build/ilkn_lane/5_cts.odb build/ilkn_lane/abstract.inputs
+build/ilkn_lane/6_route.odb: build/ilkn_lane/6_grt.odb build/ilkn_lane/route.inputs
+	$(OPENROAD) -log build/ilkn_lane/6_route.log flow/scripts/lane_route.tcl
+
+build/ilkn_lane/6_final.odb: build/ilkn_lane/6_route.odb build/ilkn_lane/final.inputs
+	$(OPENROAD) -log build/ilkn_lane/6_final.log flow/scripts/lane_final.tcl
+
+build/ilkn_lane/6_final.gds: build/ilkn_lane/6_final.odb build/ilkn_lane/gds.inputs
+	flow/scripts/gds.sh ilkn_lane build/ilkn_lane/6_final.def $@ > build/ilkn_lane/6_gds.log 2>&1
+
+# the top is built against the routed partition's views, each corner written in a session of its
+# own, since with several corners loaded the fast view takes the slow clock-to-output
+$(LANE_ABSTRACT): build/ilkn_lane/6_final.odb build/ilkn_lane/abstract.inputs
 	LIB_CORNER=SS $(OPENROAD) -log build/ilkn_lane/abstract.log flow/scripts/lane_abstract.tcl
 	LIB_CORNER=TT $(OPENROAD) -log build/ilkn_lane/abstract_typical.log flow/scripts/lane_abstract.tcl
 	LIB_CORNER=FF $(OPENROAD) -log build/ilkn_lane/abstract_fast.log flow/scripts/lane_abstract.tcl
@@ -65,8 +82,13 @@ runs/ilkn_lane_place.png: build/ilkn_lane/4_place.odb build/ilkn_lane/picture.in
 
 lane-synth: $(LANE_SYNTH)
 lane-place: build/ilkn_lane/4_place.odb runs/ilkn_lane_place.png
-lane-cts: build/ilkn_lane/5_cts.odb $(LANE_ABSTRACT)
+lane-cts: build/ilkn_lane/5_cts.odb
 lane-grt: build/ilkn_lane/6_grt.odb
+lane-route: build/ilkn_lane/6_final.odb build/ilkn_lane/6_final.gds runs/ilkn_lane_route.png
+lane-views: $(LANE_ABSTRACT) build/ilkn_lane/6_final.gds
+
+runs/ilkn_lane_route.png: build/ilkn_lane/6_final.odb build/ilkn_lane/picture.inputs
+	PICTURE_ODB=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.1 $(PICTURE)
 
 # top
 $(TOP_SYNTH): build/ilkn_rx/synth.inputs $(LANE_ABSTRACT)
@@ -87,7 +109,31 @@ build/ilkn_rx/4_place.odb: build/ilkn_rx/3_pdn.odb build/ilkn_rx/place.inputs
 runs/ilkn_rx_place.png: build/ilkn_rx/4_place.odb build/ilkn_rx/picture.inputs
 	PICTURE_ODB=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.25 $(PICTURE)
 
+build/ilkn_rx/5_cts.odb: build/ilkn_rx/4_place.odb build/ilkn_rx/cts.inputs
+	$(OPENROAD) -log build/ilkn_rx/5_cts.log flow/scripts/top_cts.tcl
+
+build/ilkn_rx/6_grt.odb: build/ilkn_rx/5_cts.odb build/ilkn_rx/grt.inputs
+	$(OPENROAD) -log build/ilkn_rx/6_grt.log flow/scripts/top_grt.tcl
+
+build/ilkn_rx/6_route.odb: build/ilkn_rx/6_grt.odb build/ilkn_rx/route.inputs
+	$(OPENROAD) -log build/ilkn_rx/6_route.log flow/scripts/top_route.tcl
+
+build/ilkn_rx/6_final.odb: build/ilkn_rx/6_route.odb build/ilkn_rx/final.inputs
+	$(OPENROAD) -log build/ilkn_rx/6_final.log flow/scripts/top_final.tcl
+
+build/ilkn_rx/6_final.gds: build/ilkn_rx/6_final.odb build/ilkn_lane/6_final.gds build/ilkn_rx/gds.inputs
+	flow/scripts/gds.sh ilkn_rx build/ilkn_rx/6_final.def $@ $(abspath $(LANE_ABSTRACT)) \
+	    $(abspath build/ilkn_lane/6_final.gds) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
+	    $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x34.lef > build/ilkn_rx/6_gds.log 2>&1
+
+runs/ilkn_rx_route.png: build/ilkn_rx/6_final.odb build/ilkn_rx/picture.inputs
+	PICTURE_ODB=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.25 $(PICTURE)
+
 top-synth: $(TOP_SYNTH)
 top-place: build/ilkn_rx/4_place.odb runs/ilkn_rx_place.png
+top-cts: build/ilkn_rx/5_cts.odb
+top-grt: build/ilkn_rx/6_grt.odb
+top-route: build/ilkn_rx/6_final.odb build/ilkn_rx/6_final.gds runs/ilkn_rx_route.png
 
 flow-place: lane-place top-place
+flow-route: lane-route lane-views top-route

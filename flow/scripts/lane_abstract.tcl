@@ -1,11 +1,9 @@
 set ::writing_timing_model 1
 source flow/scripts/load.tcl
-read_db build/ilkn_lane/5_cts.odb
+read_db build/ilkn_lane/6_final.odb
 set ::clock_tree_built 1
 read_sdc constraints/ilkn_lane.func.sdc
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+read_spef build/ilkn_lane/6_final.spef
 
 # the corridor's blockage is the partition's own rule; the top routes through it
 set block [ord::get_db_block]

@@ -15,6 +15,28 @@ clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7
     -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable
 global_connect
 
+# useful skew at the read side's clock gate
+# the gate's clock pin lies a whole gated subtree ahead of the registers' mean arrival, against which
+# rd_pop's 200 ps are counted; buffers on that pin move it later for the enable's setup, while the
+# read port's outputs, which the gated registers launch, keep a margin. The mean moves with the gated
+# registers, so the constraints are read again at each step
+set ::clock_tree_built 1
+set gate_clock u_eb_read.u_pop_gate.u_icg/CLK
+for {set step 0} {$step < 6} {incr step} {
+    read_sdc constraints/ilkn_lane.func.sdc
+    estimate_parasitics -placement
+    set enable_slack [get_property [lindex [find_timing_paths -to [get_pins u_eb_read.u_pop_gate.u_icg/ENA]] 0] slack]
+    set output_slack [get_property [lindex [find_timing_paths -to [get_ports {rd_data[*]}]] 0] slack]
+    puts [format "pop gate: enable slack %.1f ps, read port slack %.1f ps" $enable_slack $output_slack]
+    if {$enable_slack >= 15.0 || $output_slack < 30.0} break
+    lassign [[[ord::get_db_block] findInst u_eb_read.u_pop_gate.u_icg] getLocation] x y
+    set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_full_name [get_nets -of_objects [get_pins $gate_clock]]] \
+        -load_pins [get_pins $gate_clock] -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+        -buffer_name pop_gate_delay_$step
+    detailed_placement
+}
+
 # repair against the built trees
 # port budgets now count from the mean register arrival; scan_en is freed so that shift paths
 # get hold repair too, and the hold margin covers the few ps that flat timing reads worse

@@ -32,6 +32,14 @@ source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
 # scan replacement
 puts "scan flops: [replace_scan_flops $block]"
 
+# clock gates in LVT, whose enable setup at SS is 17 ps shorter than RVT's, since the read side's
+# gate takes rd_pop within the partition's 200 ps
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+        $inst swapMaster [[ord::get_db] findMaster ICGx1_ASAP7_75t_L]
+    }
+}
+
 # pins
 # the lane enters at the bottom in SerDes pin order with rx_clk in the middle, the core side
 # leaves at the top, and the chains run from the left edge to the right one

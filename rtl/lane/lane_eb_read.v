@@ -107,11 +107,13 @@ module lane_eb_read #(
     assign gray_after_pop = empty ? read_gray : gray_encode(pointer_step);
 
     // rd_pop reaches the registers that it moves through a clock gate, since an enable at each of
-    // their hundred or so inputs takes more of its 200 ps than the partition has
+    // their hundred or so inputs takes more of its 200 ps than the partition has. The flush opens
+    // the gate through its test enable, which the cell ORs with the enable, to keep a gate off
+    // rd_pop's path
     clock_gate u_pop_gate (
         .clk         (clk),
-        .enable      (pop | flush),
-        .test_enable (scan_en),
+        .enable      (pop),
+        .test_enable (scan_en | flush),
         .gated_clk   (pop_clk)
     );
 

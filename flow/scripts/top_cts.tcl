@@ -1,0 +1,310 @@
+source flow/scripts/load.tcl
+source flow/scripts/procs.tcl
+read_liberty $kit/lib/NLDM/fakeram_256x128.lib
+read_liberty $kit/lib/NLDM/fakeram7_256x34.lib
+read_liberty build/ilkn_lane/ilkn_lane_slow.lib
+read_db build/ilkn_rx/4_place.odb
+read_sdc constraints/ilkn_rx.func.sdc
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_layers_from_config ilkn_rx
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+set port_net [[$block findBTerm core_clk] getNet]
+set lanes [lmap lane {0 1 2 3 4 5 6 7} {$block findInst u_lane$lane}]
+set lane_pins [lmap lane $lanes {$lane findITerm core_clk}]
+
+# the partitions and the SRAMs leave the register tree
+# the partitions get the trunk below, and the SRAMs hang on the register tree's leaves once it is
+# built, since the tree builder would put them on a macro tree of their own, clocked well ahead of
+# the registers
+foreach pin $lane_pins {
+    $pin disconnect
+}
+set core_mux ""
+foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        set core_mux [$iterm getInst]
+    }
+}
+foreach iterm [$core_mux getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set core_tree [$iterm getNet]
+    }
+}
+# the clock mux beside the port, at a drive that suits the tree's root buffer
+set port_box [[$block findBTerm core_clk] getBBox]
+$core_mux setLocation [expr {[$port_box xMin] - round(4.0 * $micron)}] [$port_box yMin]
+set stronger [[ord::get_db] findMaster [regsub {x1_} [[$core_mux getMaster] getName] {x2_}]]
+if {$stronger ne "NULL"} {
+    $core_mux swapMaster $stronger
+}
+detailed_placement -max_displacement {2000 600}
+$core_mux setPlacementStatus FIRM
+
+# the cfg_clk divider, its inverter, buffer and mux beside the core mux; the divider is clocked from
+# the tree's root once the tree is built, and the nets between them are kept from hold repair, since
+# they carry cfg_clk
+foreach inst [$block getInsts] {
+    if {[string match u_clocking*u_cfg_buf* [$inst getName]]} {
+        set cfg_buffer $inst
+    }
+}
+foreach iterm [[[$cfg_buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+        set cfg_mux [$iterm getInst]
+    }
+}
+set cfg_chain [list $cfg_mux $cfg_buffer]
+set divider $cfg_buffer
+while {[$divider findITerm CLK] eq "NULL"} {
+    foreach iterm [[[$divider findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    set divider $driver
+    lappend cfg_chain $divider
+}
+puts "cfg_clk divider [$divider getName], [llength $cfg_chain] cells to the cfg tree"
+set offset 8.0
+foreach inst $cfg_chain {
+    $inst setLocation [expr {[$port_box xMin] - round($offset * $micron)}] [$port_box yMin]
+    set offset [expr {$offset + 3.0}]
+}
+detailed_placement -max_displacement {2000 600}
+
+# the chain's other loads (the divider's own input, the phase register and the scan chain) are moved
+# behind buffers of their own, so that the clock path stays short and its nets free of repair
+for {set k 1} {$k < [llength $cfg_chain]} {incr k} {
+    set inst [lindex $cfg_chain $k]
+    set next [lindex $cfg_chain [expr {$k - 1}]]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set net [$iterm getNet]
+        }
+    }
+    set others {}
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [$load getInst] ne $next} {
+            lappend others [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+        }
+    }
+    if {[llength $others] > 0} {
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] -load_pins $others \
+            -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+            -buffer_name cfg_divider_fanout_$k
+    }
+    set_dont_touch [get_nets [$net getName]]
+}
+detailed_placement -max_displacement {2000 600}
+foreach inst $cfg_chain {
+    $inst setPlacementStatus FIRM
+}
+
+set ram_pins {}
+foreach iterm [$core_tree getITerms] {
+    if {[string match fakeram* [[[$iterm getInst] getMaster] getName]]} {
+        lappend ram_pins $iterm
+        $iterm disconnect
+    }
+}
+puts "partition pins [llength $lane_pins], SRAM clock pins [llength $ram_pins]"
+
+# register trees
+clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable
+
+# the tree's root stands at its sinks' centre, some 200 um from the mux at the port, and that wire
+# is buffered
+repair_clock_nets
+set ::clock_tree_built 1
+read_sdc constraints/ilkn_rx.func.sdc
+estimate_parasitics -placement
+[$divider findITerm CLK] disconnect
+[$divider findITerm CLK] connect $core_tree
+
+# each SRAM on the leaf buffer of core_clk nearest to its clock pin
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    set output [$inst findITerm Y]
+    set flops 0
+    foreach load [[$output getNet] getITerms] {
+        if {[string match SDFH* [[[$load getInst] getMaster] getName]]} {
+            incr flops
+        }
+    }
+    set clocks [get_property [get_pins [$inst getName]/Y] clocks]
+    if {$flops > 0 && [llength $clocks] == 1 && [get_name $clocks] eq "core_clk"} {
+        lappend leaves $output
+    }
+}
+foreach pin $ram_pins {
+    set box [$pin getBBox]
+    set best ""
+    foreach leaf $leaves {
+        lassign [[$leaf getInst] getLocation] x y
+        set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    $pin connect [$best getNet]
+}
+puts "SRAM clock pins on [llength $leaves] leaf buffers"
+
+# core_clk trunk to the partitions
+# a chain of repeaters along the strip over the partitions to the leg's middle, then a balanced
+# binary tree of placed buffers whose branches are equal in length down to the eight pins
+proc trunk_buffer {block name x y input_net} {
+    set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
+    $buffer setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $input_net
+    set output_net [odb::dbNet_create $block ${name}_clk]
+    $output_net setSigType CLOCK
+    [$buffer findITerm Y] connect $output_net
+    return $output_net
+}
+
+set port_net [[$block findBTerm core_clk] getNet]
+set pin_x [lmap pin $lane_pins {expr {[[$pin getBBox] xMin] / double($micron)}}]
+set strip_y [expr {[[[lindex $lanes 0] getBBox] yMax] / double($micron) + 1.08}]
+set middle [expr {([lindex $pin_x 0] + [lindex $pin_x 7]) / 2.0}]
+set port_x [expr {[[[$block findBTerm core_clk] getBBox] xMin] / double($micron)}]
+set span [expr {$port_x - 2.0 - $middle}]
+set net [trunk_buffer $block clk_trunk_root [expr {$port_x - 2.0}] $strip_y $port_net]
+set net [trunk_buffer $block clk_trunk_repeat_0 [expr {$port_x - 2.0 - $span / 3.0}] $strip_y $net]
+set net [trunk_buffer $block clk_trunk_repeat_1 [expr {$port_x - 2.0 - 2.0 * $span / 3.0}] $strip_y $net]
+set level_nets [list [trunk_buffer $block clk_trunk_middle $middle $strip_y $net]]
+set level_x [list $middle]
+set pins_per_branch 8
+foreach level {1 2} {
+    set pins_per_branch [expr {$pins_per_branch / 2}]
+    set next_nets {}
+    set next_x {}
+    for {set branch 0} {$branch < 2 ** $level} {incr branch} {
+        set first [expr {$branch * $pins_per_branch}]
+        set last [expr {$first + $pins_per_branch - 1}]
+        set x [expr {([lindex $pin_x $first] + [lindex $pin_x $last]) / 2.0}]
+        lappend next_nets [trunk_buffer $block clk_trunk_${level}_$branch $x $strip_y \
+            [lindex $level_nets [expr {$branch / 2}]]]
+        lappend next_x $x
+    }
+    set level_nets $next_nets
+    set level_x $next_x
+}
+foreach pin $lane_pins lane {0 1 2 3 4 5 6 7} {
+    $pin connect [lindex $level_nets [expr {$lane / 2}]]
+}
+
+# each rx_clk buffered once in the strip under its partition
+foreach lane $lanes index {0 1 2 3 4 5 6 7} {
+    set pin [$lane findITerm rx_clk]
+    set x [expr {[[$pin getBBox] xMin] / double($micron)}]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [[$pin getNet] getName] \
+        -load_pins [list [get_pins u_lane$index/rx_clk]] -location [list $x 2.16] -buffer_name clk_rx_$index
+}
+
+# short leg against the partitions
+# the partitions' registers see the trunk and their own tree, the Liberty's clock tree path; the
+# register tree's root is delayed by buffers until its mean arrival is within 15 ps of theirs
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+set handle [open build/ilkn_lane/ilkn_lane_slow.lib]
+set liberty [read $handle]
+close $handle
+regexp {pin\("core_clk"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([\d.]+)"\)} $liberty -> lane_latency
+puts "partition clock tree path [format %.1f $lane_latency] ps"
+
+set top_pins {}
+foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {![string match fakeram* $master] && $master ne "ilkn_lane"} {
+        lappend top_pins $pin
+    }
+}
+set lane_clock_pins [lmap lane {0 1 2 3 4 5 6 7} {get_pins u_lane$lane/core_clk}]
+
+set mux_pin [lindex [lmap iterm [$core_mux getITerms] {
+    expr {[$iterm getNet] eq $port_net ? $iterm : [continue]}}] 0]
+set trunk_pin [[$block findInst clk_trunk_root] findITerm A]
+detailed_placement
+set pads 0
+while {$pads < 16} {
+    estimate_parasitics -placement
+    set top_arrival [mean_arrival $top_pins]
+    set lane_arrival [expr {[mean_arrival $lane_clock_pins] + $lane_latency}]
+    puts [format "short leg %.1f ps, partitions %.1f ps" $top_arrival $lane_arrival]
+    if {abs($top_arrival - $lane_arrival) <= 15.0} break
+    set late [expr {$top_arrival < $lane_arrival ? $mux_pin : $trunk_pin}]
+    set location [[$late getInst] getLocation]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[$late getNet] getName] \
+        -load_pins [list [get_pins [[$late getInst] getName]/[[$late getMTerm] getName]]] \
+        -location [lmap value $location {expr {$value / double($micron)}}] -buffer_name clk_pad_$pads
+    detailed_placement
+    incr pads
+}
+puts "balancing buffers: $pads"
+
+# cfg_clk against core_clk
+# the divider's clock pin is delayed by buffers until the cfg tree's mean arrival is within 15 ps of
+# the short leg's, so that paths between the two need no hold padding
+set cfg_pins [all_registers -clock [get_clocks cfg_clk] -clock_pins]
+set divider_pin [$divider findITerm CLK]
+set cfg_pads 0
+while {$cfg_pads < 16} {
+    estimate_parasitics -placement
+    set top_arrival [mean_arrival $top_pins]
+    set cfg_arrival [mean_arrival $cfg_pins]
+    puts [format "short leg %.1f ps, cfg_clk %.1f ps" $top_arrival $cfg_arrival]
+    if {$cfg_arrival >= $top_arrival - 15.0} break
+    set location [$divider getLocation]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[$divider_pin getNet] getName] \
+        -load_pins [list [get_pins [$divider getName]/CLK]] \
+        -location [lmap value $location {expr {$value / double($micron)}}] -buffer_name clk_pad_cfg_$cfg_pads
+    detailed_placement
+    incr cfg_pads
+}
+puts "cfg_clk balancing buffers: $cfg_pads"
+
+# the trunk and its pads stay as placed through repair
+foreach inst [$block getInsts] {
+    if {[string match clk_trunk* [$inst getName]] || [string match clk_pad* [$inst getName]]
+            || [string match clk_rx_* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+        set_dont_touch [get_cells [$inst getName]]
+    }
+}
+
+# repair against the built trees, scan_en free as at the partition
+read_sdc constraints/ilkn_rx.func.sdc
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_timing -setup -setup_margin 20 -verbose
+repair_timing -hold -hold_margin 10 -verbose
+global_connect
+set_case_analysis 0 [get_ports scan_en]
+puts "cells moved out of the notch: [move_out_of_notch $block]"
+detailed_placement -max_displacement {2000 600}
+check_placement -verbose
+
+write_db build/ilkn_rx/5_cts.odb
+estimate_parasitics -placement
+puts [format "after repair: short leg %.1f ps, partitions %.1f ps, cfg_clk %.1f ps" [mean_arrival $top_pins] \
+    [expr {[mean_arrival $lane_clock_pins] + $lane_latency}] [mean_arrival $cfg_pins]]
+report_clock_skew
+source flow/scripts/report_timing.tcl
+report_checks -through [get_pins {u_lane0/rd_data[*]}] -fields {slew cap fanout} -digits 1

@@ -7,7 +7,8 @@ it and who had only the requirements and the plan. They worked concrete cases
 through it and reported the faults that they could show. The plan was fixed
 as shown below. A second reading of the fixed plan added five cases, which
 follow the first table. The last column names the testbench run (``+test=``
-entry), the Murphi model or the flow check that covers each finding.
+entry), the Murphi model, the flow check or the run record that covers each
+finding, or says that nothing covers it yet.
 
 First review
 ============
@@ -58,8 +59,9 @@ First review
      - The far end states its active mask in each diagnostic word under
        CRC32, the map is taken from two agreeing lanes before deskew after a
        core reset, and a one-sided reset never restores a lane
-     - ``resets`` (core reset after a removal, and between arming and the
-       boundary), Murphi ``lane_map_messages`` with a reset at either end
+     - ``announce_cases`` (core reset after a removal, and between arming and
+       the switch), ``diag_map`` (core reset between our ACK and the switch),
+       ``resets``, Murphi ``lane_map_messages`` with a reset at either end
    * - R5
      - The latest lane's rx_clk stops at the skew tolerance, its status
        freezes as locked, and the other lanes overflow within about four words
@@ -138,8 +140,10 @@ First review
      - minor
      - The budget is restated at about 720 ps, the partition's share is
        200 ps at each end, and the port registers are LVT
-     - Placed timing of the read path at SS on the trial netlist, then
-       sign-off
+     - Placed top in the run record Placement of the top (section Placement
+       at c80ab2e): the read path from lane 0 meets with 212.1 ps to spare at
+       SS. Not covered after clock tree synthesis and routing, which the top
+       has not reached
    * - R14
      - The assumed SRAM power adds to the SRAM Liberty's own power (about
        3.0 mW each at full clock), so drop is judged at 6.0 and 4.5 mW rather
@@ -148,14 +152,18 @@ First review
      - None. It is kept as a tightening, never an easing, since Liberty power
        alone would fall below the assumed figure when a macro's clock is
        gated. The drop at the assumed power alone may be reported separately
-     - IR-drop sign-off at the top
+     - Not covered. The signoff ``ir`` check at the top needs a routed
+       database, which does not exist yet
    * - R15
      - 52% top utilization left no room for about 1,200 repeaters and 2,400 or
        more SRAM hold buffers
      - minor
      - The outline is set from the placed design with them counted, and the
        short leg is about 110 x 200 um
-     - Floorplan check in CI, outline fixed at RTL freeze
+     - The utilization item of ``make check-floorplan-top`` on the placed
+       top (53.6% against 52%, within the check's two points, with repeaters
+       and hold buffers counted). CI runs the partition's floorplan check
+       only
 
 Second review
 =============

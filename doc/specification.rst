@@ -639,7 +639,8 @@ row was popped on the previous edge, and fewer than three rows were popped on
 the previous seven edges. rx_deskew numbers the rows by metaframe position
 and metaframe number (eight bits, counted from alignment) and checks that
 every row at position 0 is all sync words. A row that fails this check starts
-a new search.
+a new search. The units after the steering register are not told of it, and
+`Packer`_ gives what becomes of the packets that are open across it.
 
 During row pops an active lane fails hard when it loses block or frame lock,
 when its clock stops, or by the stall rule of `Stall threshold T`_.
@@ -717,8 +718,41 @@ Rules for bursts and errors:
 * An error word in a burst, a non-final burst that does not fill its last
   beat, or a data word outside a burst on a channel with an open packet sets
   that channel's sticky error. Data words outside a burst are discarded.
+* A control word that fails CRC24 and reads as an idle control word, whether
+  it was sent as one or the error hit its type bit, opens no burst. The data
+  words after it, up to the next control word, are outside a burst and are
+  discarded. They never reach a beat and count only in the CRC24 span of the
+  next control word, and they mark no packet, since the failed word has
+  already closed or marked every open one. The next control word finds no
+  burst to end, so its EOP format is not used. If the lost words continued
+  an open packet, that packet ends with ``pkt_error`` without them, at the
+  latest on the one-byte EOP beat of the next SOP on its channel. If they
+  began a packet, its later bursts arrive as a packet with ``pkt_sop`` and
+  ``pkt_error``, and a packet of one burst is lost whole, which only
+  CRC24_ERRORS shows.
 * A control word that ends a burst with no data word left in its beat closes
   the packet with a one-byte EOP beat (``pkt_empty`` 31) and ``pkt_error``.
+
+rx_crc24, rx_ctrl_decode and rx_packer are not told when the link goes down
+and rx_deskew aligns again (see `Bring-up`_). They keep the CRC24 span, the
+burst under way and the open flag and sticky error of every channel, and the
+words that were not destriped in between are missing from the stream
+that they see. The first control word after the new alignment checks a span
+that the gap has cut, so it fails CRC24 and the rules above apply: the packet
+of the burst under way ends with ``pkt_error``, every other open packet gets
+the sticky error, and so does the burst after the word. Data words that
+arrive before that control word join the burst under way, or are discarded
+if none is open. A packet whose remaining bursts were all lost stays open
+until the next SOP on its channel, which closes it with a one-byte EOP beat
+and ``pkt_error``.
+
+The CRC24 check fails there only because the span is cut. When the last word
+before the gap and the last word lost in it are both control words, the
+first control word after the gap has its whole span and passes. No packet is
+then marked, and the data words after the gap join the burst that was under
+way before it, whatever channel they belong to. A packet can therefore reach
+the output bus without ``pkt_error`` with a burst missing, or with the words
+of another channel's packet.
 
 Receive buffer
 --------------

@@ -48,7 +48,7 @@ def receive(rows, metaframe, skew, check_lock=True):
         first = lane_receiver.words[0]
         assert first.position == 0, lane
         if check_lock:
-            assert first.cycle * 32 < (LOCK_PREFIX + 1) * 67 + skew[lane], "lane %d locked late" % lane
+            assert first.cycle * 32 < (LOCK_PREFIX + 3 * metaframe + 1) * 67 + skew[lane], "lane %d locked late" % lane
     return receiver, beats
 
 
@@ -103,14 +103,14 @@ def metaframe_case():
     metaframe = 256
     skew = [0, 5, 67 + 20, 33, 2 * 67, 7, 67 + 1, 3 * 67 + 50]
     packets = directed_packets()
-    transmitter = Transmitter(packets, metaframe, interleave=2, metaframes=4, first_metaframe=2)
+    transmitter = Transmitter(packets, metaframe, interleave=2, metaframes=7, first_metaframe=5)
     start = metaframe - LOCK_PREFIX
-    cycles = ((2 * metaframe + 50 - start) * 67 + max(skew)) // 32
+    cycles = ((5 * metaframe + 50 - start) * 67 + max(skew)) // 32
     rows = transmitter.rx_data(start, cycles, skew)
     receiver, beats = receive(rows, metaframe, skew)
 
     write("mf256_rx_data.txt", [
-        "256-word metaframes, 8 lanes, packets only in metaframe 2, stream ends at its position 50",
+        "256-word metaframes, 8 lanes, packets only in metaframe 5, stream ends at its position 50",
         "stream starts %d words before the sync word of metaframe 1" % LOCK_PREFIX,
         "lane skew in bits, lane 0 first: %s" % " ".join(str(bits) for bits in skew),
         "rx_data of lane 0 to 7 per rx_clk cycle, rx_data[31] earliest",
@@ -121,13 +121,13 @@ def metaframe_case():
         words = [receiver.lane_receivers[lane].words[position] for lane in range(8)]
         lines.append("%d %s" % (position, " ".join("%017x" % word.eb_word() for word in words)))
     write("mf256_lane_words.txt", [
-        "words written to each elastic buffer for metaframe 1, from its sync word on",
+        "words written to each elastic buffer for metaframe 4, the first after frame lock, from its sync word on",
         "metaframe position, then {control, payload[63:0]} of lane 0 to 7 after inversion and descrambling",
     ], lines)
 
     assert delivered(beats) == sent(packets)
     write("mf256_beats.txt", [
-        "output beats of mf256_rx_data.txt, delivered from metaframe 2 on",
+        "output beats of mf256_rx_data.txt, delivered from metaframe 5 on",
         "sideband {valid, sop, eop, empty[4:0], channel[7:0], error} then pkt_data[255:0]",
         "bytes past pkt_empty on an end-of-packet beat are zero here and are not compared",
     ], [format_beat(beat) for beat in beats])
@@ -140,18 +140,18 @@ def lane_removal_case():
     for index in range(24):
         length = 33 + (index * 29) % 300
         packets.append(Packet(channel=index % 16, data=bytes((index + offset * 3) & 0xFF for offset in range(length))))
-    removal = Removal(lane=3, announce_metaframe=4, countdown=2)
-    transmitter = Transmitter(packets, metaframe, removals=[removal], metaframes=9, first_metaframe=4)
+    removal = Removal(lane=3, announce_metaframe=7, countdown=2)
+    transmitter = Transmitter(packets, metaframe, removals=[removal], metaframes=12, first_metaframe=7)
     skew = [0, 12, 67, 3, 40, 2 * 67 + 9, 0, 1]
-    cycles = ((6 * metaframe + 20) * 67 + max(skew)) // 32
+    cycles = ((9 * metaframe + 20) * 67 + max(skew)) // 32
     rows = transmitter.rx_data(0, cycles, skew)
     receiver, beats = receive(rows, metaframe, skew, check_lock=False)
     switch = [event for event in receiver.events if event[0] == "lane_map"][-1]
-    aligned = 6 - switch[1]
+    aligned = 9 - switch[1]
 
     write("lane_removal_rx_data.txt", [
-        "64-word metaframes, 8 lanes, lane 3 removed: ANNOUNCE(3, 2) from metaframe 4, striped over 7 lanes from metaframe 6",
-        "the diagnostic words of metaframe 5 carry mask f7, packets start in metaframe 4, stream ends at position 20 of metaframe 6",
+        "64-word metaframes, 8 lanes, lane 3 removed: ANNOUNCE(3, 2) from metaframe 7, striped over 7 lanes from metaframe 9",
+        "the diagnostic words of metaframe 8 carry mask f7, packets start in metaframe 7, stream ends at position 20 of metaframe 9",
         "stream starts at metaframe 0, word 0",
         "lane skew in bits, lane 0 first: %s" % " ".join(str(bits) for bits in skew),
         "rx_data of lane 0 to 7 per rx_clk cycle, rx_data[31] earliest",

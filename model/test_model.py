@@ -6,7 +6,7 @@ from unittest import mock
 from model.ilkn import rx as rx_module
 from model.ilkn.cli import format_beat, read_rx_data
 from model.ilkn.crc import CRC24_POLY, Crc24, Crc32, crc24_words, shift_bits
-from model.ilkn.rx import Decoder, Receiver, StreamWord, beats_to_packets
+from model.ilkn.rx import Decoder, LaneReceiver, Receiver, StreamWord, beats_to_packets
 from model.ilkn.scrambler import STATE_MASK, keystream
 from model.ilkn.tx import Packet, Removal, Transmitter, metaframes_needed, random_packets
 from model.ilkn.words import ControlWord, HEADER_CONTROL, eop_format
@@ -77,9 +77,9 @@ def per_channel(packets):
 
 def run_link(packets, metaframe=256, removals=(), interleave=2, failed=None, skew=SKEW):
     active = 8 - len(removals)
-    count = metaframes_needed(packets, metaframe, active) + 6
+    count = metaframes_needed(packets, metaframe, active) + 9
     transmitter = Transmitter(packets, metaframe, removals=removals, interleave=interleave,
-                              metaframes=count, first_metaframe=3)
+                              metaframes=count, first_metaframe=6)
     rows = transmitter.rx_data(0, skew_bits=skew)
     receiver = Receiver(metaframe, failed=failed)
     beats = receiver.run(rows)
@@ -188,7 +188,7 @@ class LinkTest(unittest.TestCase):
 
     def test_lane_removal_loses_nothing(self):
         packets = random_packets(200, 3)
-        removal = Removal(lane=5, announce_metaframe=4, countdown=3)
+        removal = Removal(lane=5, announce_metaframe=7, countdown=3)
         transmitter, receiver, beats = run_link(packets, removals=[removal])
         maps = [event for event in receiver.events if event[0] == "lane_map"]
         self.assertEqual(maps[-1][2], 0xDF)
@@ -197,22 +197,22 @@ class LinkTest(unittest.TestCase):
 
     def test_late_ack_restarts_countdown(self):
         packets = random_packets(150, 4)
-        removal = Removal(lane=2, announce_metaframe=4, countdown=2, ack_metaframe=6)
+        removal = Removal(lane=2, announce_metaframe=7, countdown=2, ack_metaframe=9)
         transmitter, receiver, beats = run_link(packets, removals=[removal])
-        self.assertEqual(transmitter.plan.masks[7], 0xFF)
-        self.assertEqual(transmitter.plan.masks[8], 0xFB)
+        self.assertEqual(transmitter.plan.masks[10], 0xFF)
+        self.assertEqual(transmitter.plan.masks[11], 0xFB)
         self.assertEqual(sorted(beats_to_packets(beats)), expected_packets(packets))
 
     def test_control_word_error_flags_neighbours(self):
         packets = [Packet(channel, bytes([channel]) * 700) for channel in range(4)]
-        transmitter = Transmitter(packets, 256, interleave=4, metaframes=6, first_metaframe=3)
+        transmitter = Transmitter(packets, 256, interleave=4, metaframes=9, first_metaframe=6)
         rows = transmitter.rx_data(0, skew_bits=SKEW)
         lane_words = transmitter.lane_words
 
         # flip channel bit 0 of a channel-2 burst control word on the wire, so its burst lands on channel 3
         for lane in range(8):
             hits = [index for index, word in enumerate(lane_words[lane])
-                    if word.metaframe == 3 and word.position > 2 and word.header == HEADER_CONTROL
+                    if word.metaframe == 6 and word.position > 2 and word.header == HEADER_CONTROL
                     and (word.plain >> 62) & 3 == 3 and ControlWord.unpack(word.plain).channel == 2
                     and ControlWord.unpack(word.plain).sop == 0]
             if hits:
@@ -231,7 +231,7 @@ class LinkTest(unittest.TestCase):
 
     def test_hard_failed_lane_marks_packets(self):
         packets = random_packets(80, 9)
-        transmitter = Transmitter(packets, 256, metaframes=8, first_metaframe=3)
+        transmitter = Transmitter(packets, 256, metaframes=11, first_metaframe=6)
         rows = transmitter.rx_data(0, skew_bits=SKEW)
         receiver = Receiver(256, failed={4: 300})
         beats = receiver.run(rows)
@@ -254,6 +254,54 @@ class LinkTest(unittest.TestCase):
         self.assertNotEqual(sorted(beats_to_packets(beats)),
                             sorted((packet.channel, packet.data, packet.error) for packet in packets))
         self.assertGreater(sum(lane.crc32_errors for lane in receiver.lane_receivers), 0)
+
+
+class FrameLockTest(unittest.TestCase):
+    METAFRAME = 64
+
+    def run_lane(self, corrupt=()):
+        # lane 0 alone, with payload bit 40 flipped on the wire in each (metaframe, position) given
+        transmitter = Transmitter([], self.METAFRAME, metaframes=24)
+        for metaframe, position in corrupt:
+            transmitter.lane_words[0][metaframe * self.METAFRAME + position].block ^= 1 << 40
+        receiver = LaneReceiver(self.METAFRAME)
+        receiver.run([row[0] for row in transmitter.rx_data(0)])
+        return receiver
+
+    def cycle(self, metaframe, position=0):
+        # the cycle that holds the last bit of the word
+        return (67 * (metaframe * self.METAFRAME + position) + 66) // 32
+
+    def events(self, receiver, kind):
+        return [event[1] for event in receiver.events if event[0] == kind]
+
+    def syncs_after_block_lock(self, receiver):
+        block_lock = self.events(receiver, "block_lock")[0]
+        return [metaframe for metaframe in range(24) if self.cycle(metaframe) > block_lock]
+
+    def test_lock_on_fourth_sync(self):
+        receiver = self.run_lane()
+        seen = self.syncs_after_block_lock(receiver)
+        self.assertEqual(self.events(receiver, "frame_lock"), [self.cycle(seen[3])])
+        self.assertEqual(receiver.words[0].cycle, self.cycle(seen[3]))
+        self.assertEqual(receiver.words[0].position, 0)
+
+    def test_missing_sync_restarts_the_count(self):
+        seen = self.syncs_after_block_lock(self.run_lane())
+        receiver = self.run_lane(corrupt=[(seen[1], 0)])
+        self.assertEqual(self.events(receiver, "frame_lock"), [self.cycle(seen[5])])
+
+    def test_three_state_mismatches_lose_lock(self):
+        locked = self.syncs_after_block_lock(self.run_lane())[3]
+
+        # one bad state word disagrees, and so does the next good one, which is two in a row
+        receiver = self.run_lane(corrupt=[(locked + 1, 1)])
+        self.assertEqual(receiver.state_errors, 2)
+        self.assertFalse(self.events(receiver, "frame_lock_lost"))
+
+        receiver = self.run_lane(corrupt=[(locked + 1, 1), (locked + 2, 1)])
+        self.assertEqual(self.events(receiver, "frame_lock_lost"), [self.cycle(locked + 3, 1)])
+        self.assertEqual(self.events(receiver, "frame_lock"), [self.cycle(locked), self.cycle(locked + 7)])
 
 
 class Stream:
@@ -330,8 +378,8 @@ class PackerTest(unittest.TestCase):
 
 def run_small_link(packets, **options):
     metaframe = 64
-    count = metaframes_needed(packets, metaframe, 6) + 8
-    transmitter = Transmitter(packets, metaframe, interleave=2, metaframes=count, first_metaframe=3, **options)
+    count = metaframes_needed(packets, metaframe, 6) + 11
+    transmitter = Transmitter(packets, metaframe, interleave=2, metaframes=count, first_metaframe=6, **options)
     rows = transmitter.rx_data(0, skew_bits=[0, 12, 67, 3, 40, 2 * 67 + 9, 0, 1])
     receiver = Receiver(metaframe)
     beats = receiver.run(rows)
@@ -344,7 +392,7 @@ class LaneMapTest(unittest.TestCase):
 
     def test_mask_drop_switches_without_announce(self):
         packets = random_packets(50, 21, maximum=300)
-        _, receiver, beats = run_small_link(packets, mask_changes={5: 0xDF})
+        _, receiver, beats = run_small_link(packets, mask_changes={8: 0xDF})
         self.assertEqual([event[2] for event in self.events(receiver, "lane_map")], [0xFF, 0xDF])
         self.assertEqual(sorted(beats_to_packets(beats)), expected_packets(packets))
         self.assertFalse(self.events(receiver, "protocol_error", "crc24_error", "link_down", "armed"))
@@ -352,7 +400,7 @@ class LaneMapTest(unittest.TestCase):
     def test_announce_only_arms(self):
         # the far end never holds our ACK in time, so it restarts its countdown and keeps eight lanes
         packets = random_packets(50, 22, maximum=300)
-        removal = Removal(lane=2, announce_metaframe=4, countdown=2, ack_metaframe=1000)
+        removal = Removal(lane=2, announce_metaframe=7, countdown=2, ack_metaframe=1000)
         _, receiver, beats = run_small_link(packets, removals=[removal])
         self.assertGreater(len({event[3] for event in self.events(receiver, "armed")}), 2)
         self.assertEqual([event[2] for event in self.events(receiver, "lane_map")], [0xFF])
@@ -361,10 +409,10 @@ class LaneMapTest(unittest.TestCase):
 
     def test_bad_diagnostic_metaframe_brings_link_down(self):
         cases = [
-            ("mask drops more than one lane", {"mask_changes": {5: 0xDB}}, 0xDB),
-            ("mask restores a lane", {"initial_mask": 0x7F, "mask_changes": {5: 0xFF}}, 0xFF),
-            ("diagnostic masks disagree", {"stated_masks": {(4, 6): 0xBF}}, 0xFF),
-            ("no good diagnostic word", {"bad_diagnostics": [(4, lane) for lane in range(8)]}, 0xFF),
+            ("mask drops more than one lane", {"mask_changes": {8: 0xDB}}, 0xDB),
+            ("mask restores a lane", {"initial_mask": 0x7F, "mask_changes": {8: 0xFF}}, 0xFF),
+            ("diagnostic masks disagree", {"stated_masks": {(7, 6): 0xBF}}, 0xFF),
+            ("no good diagnostic word", {"bad_diagnostics": [(7, lane) for lane in range(8)]}, 0xFF),
         ]
         packets = random_packets(120, 23, maximum=300)
         for reason, options, mask in cases:

@@ -11,7 +11,9 @@ from .words import (
 LOCK_BLOCKS = 64
 LOCK_WINDOW = 64
 LOCK_WINDOW_ERRORS = 16
+SYNC_LOCK = 4
 SYNC_MISSES = 4
+STATE_MISMATCHES = 3
 BURST_WORDS = 32
 PEER_MESSAGE_HOLD = 16
 ALL_XOFF = 0xFFFF
@@ -48,12 +50,15 @@ class LaneReceiver:
         length = self.metaframe
         point = 0
         block_locked = False
+        tracking = False
         frame_locked = False
         valid_run = 0
         window = 0
         window_errors = 0
         position = 0
+        syncs = 0
         misses = 0
+        mismatches = 0
         state = 0
         crc = Crc32()
 
@@ -85,6 +90,7 @@ class LaneReceiver:
                 self.header_errors += 1
             if window_errors >= LOCK_WINDOW_ERRORS:
                 block_locked = False
+                tracking = False
                 frame_locked = False
                 valid_run = 0
                 self.events.append(("block_lock_lost", cycle))
@@ -98,44 +104,54 @@ class LaneReceiver:
                 payload ^= PAYLOAD_MASK
             is_sync = header == HEADER_CONTROL and payload == SYNC
 
-            # frame lock
-            if not frame_locked:
+            # metaframe lock on the fourth sync word at the metaframe spacing, which is the first word kept
+            if not tracking:
                 if not is_sync:
                     continue
-                frame_locked = True
-                loaded = False
+                tracking = True
                 position = 0
-                misses = 0
-                self.events.append(("frame_lock", cycle))
+                syncs = 1
             else:
                 position = (position + 1) % length
-                if position == POSITION_SYNC:
+                if position == POSITION_SYNC and not frame_locked:
+                    if not is_sync:
+                        tracking = False
+                        continue
+                    syncs += 1
+                    if syncs == SYNC_LOCK:
+                        frame_locked = True
+                        misses = 0
+                        mismatches = 0
+                        self.events.append(("frame_lock", cycle))
+                elif position == POSITION_SYNC:
                     if is_sync:
                         misses = 0
                     else:
                         misses += 1
                         self.events.append(("sync_missing", cycle))
                         if misses >= SYNC_MISSES:
+                            tracking = False
                             frame_locked = False
                             self.events.append(("frame_lock_lost", cycle))
                             continue
 
-            # descrambler
+            # descrambler, loaded from every scrambler-state word while the metaframe is followed
             key, next_state = keystream(state)
             if position == POSITION_STATE:
-                if header == HEADER_CONTROL and payload >> 58 == STATE_TYPE:
-                    if loaded and payload & STATE_MASK != next_state:
+                if frame_locked:
+                    mismatch = payload & STATE_MASK != next_state
+                    if mismatch or header != HEADER_CONTROL or payload >> 58 != STATE_TYPE:
                         self.state_errors += 1
-                    next_state = payload & STATE_MASK
-                    loaded = True
-                else:
-                    self.state_errors += 1
+                    mismatches = mismatches + 1 if mismatch else 0
+                next_state = payload & STATE_MASK
                 plain = payload
             elif position == POSITION_SYNC:
                 plain = payload
             else:
                 plain = payload ^ key
             state = next_state
+            if not frame_locked:
+                continue
 
             # diagnostic CRC32
             if position == POSITION_SYNC:
@@ -150,6 +166,12 @@ class LaneReceiver:
                 else:
                     self.crc32_errors += 1
             self.words.append(word)
+
+            # the third disagreeing scrambler-state word in a row is the last word kept
+            if mismatches >= STATE_MISMATCHES:
+                tracking = False
+                frame_locked = False
+                self.events.append(("frame_lock_lost", cycle))
         return self.words
 
 

@@ -639,8 +639,9 @@ row was popped on the previous edge, and fewer than three rows were popped on
 the previous seven edges. rx_deskew numbers the rows by metaframe position
 and metaframe number (eight bits, counted from alignment) and checks that
 every row at position 0 is all sync words. A row that fails this check starts
-a new search. The units after the steering register are not told of it, and
-`Packer`_ gives what becomes of the packets that are open across it.
+a new search. When the search ends, rx_deskew marks the realignment to
+rx_crc24, and `Packer`_ gives what becomes of the packets that are open across
+it.
 
 During row pops an active lane fails hard when it loses block or frame lock,
 when its clock stops, or by the stall rule of `Stall threshold T`_.
@@ -733,26 +734,26 @@ Rules for bursts and errors:
 * A control word that ends a burst with no data word left in its beat closes
   the packet with a one-byte EOP beat (``pkt_empty`` 31) and ``pkt_error``.
 
-rx_crc24, rx_ctrl_decode and rx_packer are not told when the link goes down
-and rx_deskew aligns again (see `Bring-up`_). They keep the CRC24 span, the
-burst under way and the open flag and sticky error of every channel, and the
-words that were not destriped in between are missing from the stream
-that they see. The first control word after the new alignment checks a span
-that the gap has cut, so it fails CRC24 and the rules above apply: the packet
-of the burst under way ends with ``pkt_error``, every other open packet gets
-the sticky error, and so does the burst after the word. Data words that
-arrive before that control word join the burst under way, or are discarded
-if none is open. A packet whose remaining bursts were all lost stays open
-until the next SOP on its channel, which closes it with a one-byte EOP beat
-and ``pkt_error``.
+When the link goes down and rx_deskew aligns again (see `Bring-up`_), the
+words that were not destriped in between are missing from the stream that
+rx_crc24, rx_ctrl_decode and rx_packer see. They keep the CRC24 span, the
+burst under way and the open flag and sticky error of every channel. rx_deskew
+pulses ``realigned`` for one cycle on the edge that sets it aligned again, and
+rx_crc24 fails the first control word that reaches it after the pulse,
+whatever its CRC24 field reads. The gap can end on a control word and leave
+the span of the next one whole, so its CRC24 alone cannot be trusted. The
+rules above then apply: the packet of the burst under way ends with
+``pkt_error``, every other open packet gets the sticky error, and so does the
+burst after the word. Data words that arrive before that control word join
+the burst under way, or are discarded if none is open. A packet whose
+remaining bursts were all lost stays open until the next SOP on its channel,
+which closes it with a one-byte EOP beat and ``pkt_error``.
 
-The CRC24 check fails there only because the span is cut. When the last word
-before the gap and the last word lost in it are both control words, the
-first control word after the gap has its whole span and passes. No packet is
-then marked, and the data words after the gap join the burst that was under
-way before it, whatever channel they belong to. A packet can therefore reach
-the output bus without ``pkt_error`` with a burst missing, or with the words
-of another channel's packet.
+The first alignment after a core reset is not a realignment, and its first
+control word is checked as usual. The pulse goes straight to rx_crc24. An
+alignment takes more than ten cycles and a row needs at most five from its pop
+to rx_crc24, so the pulse arrives after the last group before the gap and at
+least four cycles before the first group after it.
 
 Receive buffer
 --------------

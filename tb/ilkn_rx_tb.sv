@@ -306,6 +306,7 @@ module ilkn_rx_tb;
   bit risk_open = 1'b0;
   bit risk_tail = 1'b0;
   bit risk_relink = 1'b0;
+  bit error_after_gap = 1'b0;
 
   // traffic configuration
   bit new_packets = 1'b0;
@@ -1022,6 +1023,8 @@ module ilkn_rx_tb;
       measure_beats++;
     end
     if (pkt_eop) begin
+      if (error_after_gap && !pkt_error) fail($sformatf("first packet after the realignment (channel %0d) has no pkt_error", channel));
+      error_after_gap = 1'b0;
       deliver(channel, pkt_error, pkt_error && pkt_empty == 5'd31);
       assembly[channel].delete();
       assembly_open[channel] = 1'b0;
@@ -1554,6 +1557,34 @@ module ilkn_rx_tb;
     delay_bits[6] = SKEW_TOLERANCE * 67;
     delay_bits[2] = 0;
     bring_up(256, 20000.0);
+
+    // link loss with 56-byte packets and every control word in the last slot, so the gap ends on a
+    // control word and leaves the CRC24 span of the first control word after it whole. that word must
+    // still fail, so the first packet delivered after the realignment carries pkt_error
+    length_min = 56;
+    length_max = 56;
+    align_slot = 7;
+    start_traffic();
+    repeat (1500) @(negedge core_clk);
+    if (control_slot != 7) fail($sformatf("burst control words in slot %0d, slot 7 expected", control_slot));
+    link_down_allowed = 1'b1;
+    mark_all_outstanding();
+    risk_relink = 1'b1;
+    write_register(REG_CONTROL, 32'h0);
+    repeat (2000) @(negedge core_clk);
+    error_after_gap = 1'b1;
+    write_register(REG_CONTROL, 32'h1);
+    wait_link(20000.0);
+    mark_all_outstanding();
+    clear_relink_risk();
+    begin
+      real start;
+      start = $realtime;
+      while (error_after_gap && $realtime - start < 5000.0) @(negedge core_clk);
+      if (error_after_gap) fail("no packet delivered after the realignment");
+      error_after_gap = 1'b0;
+    end
+    repeat (1000) @(negedge core_clk);
 
     // 56-byte packets keep every control word in the failing lane's slot, so only the eight-idle run carries
     // the messages, and the far end's ANNOUNCE for lane 3 alternates with its ACK(5) for our transmitter

@@ -216,6 +216,7 @@ class Decoder:
         self.receiver = receiver
         self.crc = Crc24()
         self.started = False
+        self.realigned = False
         self.burst = None
         self.packets = {}
         self.beats = []
@@ -322,28 +323,26 @@ class Decoder:
             self.emit(burst.channel, data, eop, empty, int(eop and (error or packet.sticky)))
 
     def break_stream(self):
-        # the rows in between are lost, so the packet under way ends in error and the others are marked
-        self.close_burst(EOP_NONE, False)
-        for packet in self.packets.values():
-            packet.sticky = True
-        self.crc = Crc24()
-        self.started = False
-        self.previous_message = None
+        # the decoder is not told which rows were lost, so only the next control word is failed
+        self.realigned = True
 
     def control_word(self, word):
         payload = word.payload
         self.crc.update(payload & ~0xFFFFFF)
-        passed = self.crc.value() == payload & 0xFFFFFF
+        passed = self.crc.value() == payload & 0xFFFFFF and not self.realigned
         self.crc = Crc24()
         fields = ControlWord.unpack(payload)
+        realigned = self.realigned
+        self.realigned = False
 
-        if not self.started:
+        if not self.started and not realigned:
             # the burst before alignment is unknown, so only SOP and channel are taken
             self.started = True
             if fields.burst:
                 self.open_burst(fields.channel, fields.sop, not fields.sop)
             self.previous_message = (fields.message, word.slot_ok, word.mf_number)
             return
+        self.started = True
 
         if passed:
             self.crc24_passes += 1

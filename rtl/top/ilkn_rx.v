@@ -102,6 +102,7 @@ module ilkn_rx (
     wire [7:0]   row_mf_number;
     wire [7:0]   row_fail;
     wire         aligned;
+    wire         realigned;
     wire [7:0]   fail_mask;
     wire [7:0]   lane_ok;
     wire [7:0]   stat_hard_fail;
@@ -453,6 +454,7 @@ module ilkn_rx (
         .row_mf_number   (row_mf_number),
         .row_fail        (row_fail),
         .aligned         (aligned),
+        .realigned       (realigned),
         .fail_mask       (fail_mask),
         .lane_ok         (lane_ok),
         .stat_hard_fail  (stat_hard_fail),
@@ -538,6 +540,7 @@ module ilkn_rx (
         .words_mask      (words_mask),
         .words_mf_number (words_mf_number),
         .words_slot_ok   (words_slot_ok),
+        .realigned       (realigned),
         .crc_valid       (crc_valid),
         .crc_data        (crc_data),
         .crc_mask        (crc_mask),

@@ -6,6 +6,7 @@ module rx_crc24 (
     input  wire [3:0]   words_mask,
     input  wire [7:0]   words_mf_number,
     input  wire [3:0]   words_slot_ok,
+    input  wire         realigned,
     output reg          crc_valid,
     output reg  [263:0] crc_data,
     output reg  [3:0]   crc_mask,
@@ -143,6 +144,8 @@ module rx_crc24 (
     reg         stage_any;
     reg         stage_ends;
     reg [1:0]   stage_last;
+    reg [3:0]   stage_doubt;
+    reg         suspect;
 
     wire [3:0]  control;
     wire [3:0]  control_present;
@@ -231,13 +234,19 @@ module rx_crc24 (
         end
     end
 
+    // the first control word after a realignment fails whatever its CRC24
+    wire [3:0] control_seen = control_present & {4{words_valid}};
+    wire [3:0] doubt = control_seen & through & {4{suspect}};
+
     always @(posedge clk) begin
         if (rst) begin
             stage_valid <= 1'b0;
             stage_any <= 1'b0;
+            suspect <= 1'b0;
         end else begin
             stage_valid <= words_valid;
             stage_any <= any;
+            suspect <= realigned | (suspect & ~|control_seen);
         end
     end
 
@@ -256,6 +265,7 @@ module rx_crc24 (
         stage_through_last <= through[last];
         stage_ends <= ends;
         stage_last <= last;
+        stage_doubt <= doubt;
     end
 
     // stage 2: span sums, the running state and each word's difference from its field
@@ -309,6 +319,7 @@ module rx_crc24 (
     reg [3:0]   sum_slot_ok;
     reg [3:0]   sum_control;
     reg [95:0]  sum_difference;
+    reg [3:0]   sum_doubt;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -329,6 +340,7 @@ module rx_crc24 (
         sum_slot_ok <= stage_slot_ok;
         sum_control <= stage_control;
         sum_difference <= difference;
+        sum_doubt <= stage_doubt;
     end
 
     // stage 3: compare
@@ -346,7 +358,7 @@ module rx_crc24 (
         crc_mf_number <= sum_mf_number;
         crc_slot_ok <= sum_slot_ok;
         for (k = 0; k < 4; k = k + 1) begin
-            crc_ok[k] <= sum_control[k] & (sum_difference[24 * k +: 24] == 24'h000000);
+            crc_ok[k] <= sum_control[k] & ~sum_doubt[k] & (sum_difference[24 * k +: 24] == 24'h000000);
         end
     end
 

@@ -24,6 +24,7 @@ module rx_deskew #(
     output reg  [7:0]   row_mf_number,
     output reg  [7:0]   row_fail,
     output reg          aligned,
+    output reg          realigned,
     output reg  [7:0]   fail_mask,
     output wire [7:0]   lane_ok,
     output reg  [7:0]   stat_hard_fail,
@@ -286,6 +287,20 @@ module rx_deskew #(
                     end
                 end
             endcase
+        end
+    end
+
+    // rx_crc24 fails the first control word after a realignment, because that word's CRC24 span
+    // is whole when the gap in the stream ends on a control word
+    reg aligned_once;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            aligned_once <= 1'b0;
+            realigned <= 1'b0;
+        end else begin
+            aligned_once <= aligned_once | aligned;
+            realigned <= aligned_once & align_enable & (state == STATE_SEARCH) & all_done & ~any_restart;
         end
     end
 

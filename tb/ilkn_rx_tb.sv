@@ -1233,6 +1233,13 @@ module ilkn_rx_tb;
   endtask
 
   task automatic apply_resets();
+    // at time zero the resets start released for a moment, so that their assertion is an edge,
+    // which clears the reset synchronizers of a netlist whose flops start at random values
+    if ($time == 0) begin
+      core_rst_n = 1'b1;
+      rx_rst_n = 8'hFF;
+      #1;
+    end
     core_rst_n = 1'b0;
     rx_rst_n = 8'h00;
     pkt_ready = 1'b1;

@@ -9,7 +9,7 @@ SIM_MODELS := $(wildcard tb/models/*.v)
 
 .PHONY: all lint model-test model ci signoff
 
-all: flow-place
+all: flow-route
 
 # rtl lint
 lint:
@@ -55,9 +55,13 @@ lane-unit:
 	scripts/lane_unit.sh 30
 	scripts/lane_unit.sh 16
 
-# every level as far as the flow reaches, then the sign-off command and the own checks
-# the routing, GDS and view stages are not written yet, so the layout checks fail until they are
-signoff: flow-place
-	-signoff run signoff/ilkn_lane.toml --out build/signoff/ilkn_lane -j 8
-	-signoff run signoff/ilkn_rx.toml --out build/signoff/ilkn_rx -j 8
-	$(MAKE) lane-unit xcheck check-vt check-floorplan check-place-lane check-place-top
+# every level to GDS and its views, then the sign-off command and the own checks; each step runs
+# even when one before it fails, and the target fails if any did
+SIGNOFF_CHECKS = lane-unit coverage xcheck check-vt check-floorplan check-place-lane check-place-top \
+                 scan-shift metrics checks-demo coverage-demo scan-shift-demo metrics-demo
+signoff: flow-route
+	status=0; \
+	signoff run signoff/ilkn_lane.toml --out build/signoff/ilkn_lane -j 8 || status=1; \
+	signoff run signoff/ilkn_rx.toml --out build/signoff/ilkn_rx -j 8 || status=1; \
+	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status

@@ -1,8 +1,9 @@
 # physical flow: ORFS synthesis, then the project's own OpenROAD stages
 
 FLOW_THREADS ?= 8
+include flow/synth.mk
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(FLOW_THREADS) \
-       DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL'
+       DONT_USE_CELLS='$(SYNTH_DONT_USE)'
 OPENROAD = openroad -exit -no_init -threads $(FLOW_THREADS)
 PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/scripts/picture.tcl
 
@@ -10,9 +11,10 @@ LANE_RTL = $(wildcard rtl/common/*.v) $(wildcard rtl/lane/*.v)
 TOP_RTL = $(LANE_RTL) $(wildcard rtl/top/*.v)
 LANE_SYNTH = build/ilkn_lane/orfs/results/asap7/ilkn_lane/base/1_synth.odb
 TOP_SYNTH = build/ilkn_rx/orfs/results/asap7/ilkn_rx/base/1_synth.odb
+TOP_NETLIST = build/ilkn_rx/orfs/results/asap7/ilkn_rx/base/1_2_yosys.v
 LANE_ABSTRACT = build/ilkn_lane/ilkn_lane.lef
 
-.PHONY: lane-synth lane-place lane-cts lane-grt lane-route lane-views top-cts top-grt top-route flow-route top-synth top-place flow-place FORCE
+.PHONY: lane-synth lane-place lane-cts lane-grt lane-route lane-views top-cts top-grt top-route flow-route top-netlist top-synth top-place flow-place FORCE
 
 # each stage depends on a stamp of its sources' contents, so a fresh checkout with an old
 # build/ reruns only the stages whose sources changed
@@ -20,22 +22,22 @@ STAMP = scripts/stamp.sh
 build/%.inputs: FORCE
 	@$(STAMP) $@ $(INPUTS)
 
-build/ilkn_lane/synth.inputs: INPUTS = $(LANE_RTL) constraints/ilkn_lane.func.sdc flow/ilkn_lane/config.mk flow/flow.mk
+build/ilkn_lane/synth.inputs: INPUTS = $(LANE_RTL) constraints/ilkn_lane.func.sdc flow/ilkn_lane/config.mk flow/synth.mk
 build/ilkn_lane/floorplan.inputs: INPUTS = flow/scripts/lane_floorplan.tcl flow/scripts/procs.tcl flow/scripts/load.tcl
 build/ilkn_lane/pdn.inputs: INPUTS = flow/scripts/lane_pdn.tcl
 build/ilkn_lane/place.inputs: INPUTS = flow/scripts/lane_place.tcl flow/scripts/procs.tcl flow/scripts/report_timing.tcl constraints/ilkn_lane.func.sdc flow/ilkn_lane/config.mk
 build/ilkn_lane/cts.inputs: INPUTS = flow/scripts/lane_cts.tcl flow/scripts/procs.tcl flow/scripts/report_timing.tcl constraints/ilkn_lane.func.sdc flow/ilkn_lane/config.mk
 build/ilkn_lane/abstract.inputs: INPUTS = flow/scripts/lane_abstract.tcl
-build/ilkn_lane/grt.inputs: INPUTS = flow/scripts/lane_grt.tcl flow/scripts/procs.tcl flow/scripts/report_timing.tcl constraints/ilkn_lane.func.sdc flow/ilkn_lane/config.mk
+build/ilkn_lane/grt.inputs: INPUTS = flow/scripts/lane_grt.tcl flow/scripts/load_corners.tcl flow/scripts/procs.tcl flow/scripts/report_timing.tcl constraints/ilkn_lane.func.sdc flow/ilkn_lane/config.mk
 build/ilkn_lane/route.inputs: INPUTS = flow/scripts/lane_route.tcl flow/scripts/procs.tcl constraints/ilkn_lane.func.sdc flow/ilkn_lane/config.mk
 build/ilkn_lane/final.inputs: INPUTS = flow/scripts/lane_final.tcl flow/scripts/sweep.tcl flow/scripts/procs.tcl flow/scripts/report_timing.tcl constraints/ilkn_lane.func.sdc
 build/%/gds.inputs: INPUTS = flow/scripts/gds.sh
-build/ilkn_rx/synth.inputs: INPUTS = $(TOP_RTL) constraints/ilkn_rx.func.sdc flow/ilkn_rx/config.mk flow/flow.mk
+build/ilkn_rx/synth.inputs: INPUTS = $(TOP_RTL) constraints/ilkn_rx.func.sdc flow/ilkn_rx/config.mk flow/synth.mk
 build/ilkn_rx/floorplan.inputs: INPUTS = flow/scripts/top_floorplan.tcl flow/scripts/procs.tcl flow/scripts/load.tcl
 build/ilkn_rx/pdn.inputs: INPUTS = flow/scripts/top_pdn.tcl
 build/ilkn_rx/place.inputs: INPUTS = flow/scripts/top_place.tcl flow/scripts/procs.tcl flow/scripts/report_timing.tcl constraints/ilkn_rx.func.sdc flow/ilkn_rx/config.mk
 build/ilkn_rx/cts.inputs: INPUTS = flow/scripts/top_cts.tcl flow/scripts/procs.tcl flow/scripts/report_timing.tcl constraints/ilkn_rx.func.sdc flow/ilkn_rx/config.mk
-build/ilkn_rx/grt.inputs: INPUTS = flow/scripts/top_grt.tcl flow/scripts/procs.tcl flow/scripts/report_timing.tcl constraints/ilkn_rx.func.sdc flow/ilkn_rx/config.mk
+build/ilkn_rx/grt.inputs: INPUTS = flow/scripts/top_grt.tcl flow/scripts/load_corners.tcl flow/scripts/procs.tcl flow/scripts/report_timing.tcl constraints/ilkn_rx.func.sdc flow/ilkn_rx/config.mk
 build/ilkn_rx/route.inputs: INPUTS = flow/scripts/top_route.tcl flow/scripts/procs.tcl constraints/ilkn_rx.func.sdc flow/ilkn_rx/config.mk
 build/ilkn_rx/final.inputs: INPUTS = flow/scripts/top_final.tcl flow/scripts/sweep.tcl flow/scripts/procs.tcl flow/scripts/report_timing.tcl constraints/ilkn_rx.func.sdc
 build/%/picture.inputs: INPUTS = flow/scripts/picture.tcl
@@ -91,13 +93,19 @@ runs/ilkn_lane_route.png: build/ilkn_lane/6_final.odb build/ilkn_lane/picture.in
 	PICTURE_ODB=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.1 $(PICTURE)
 
 # top
-$(TOP_SYNTH): build/ilkn_rx/synth.inputs $(LANE_ABSTRACT)
-	$(ORFS) DESIGN_CONFIG=flow/ilkn_rx/config.mk WORK_HOME=build/ilkn_rx/orfs \
-	    LANE_ABSTRACT_LEF=$(abspath $(LANE_ABSTRACT)) clean_synth
+# the top's netlist needs nothing of the partition but its ports; the database made from it, and
+# placement, take the partition's outline and pins, which its later stages keep, so they wait for its
+# views without following their changes; the top's trees onwards follow its timing
+$(TOP_NETLIST): build/ilkn_rx/synth.inputs
+	$(ORFS) DESIGN_CONFIG=flow/ilkn_rx/config.mk WORK_HOME=build/ilkn_rx/orfs clean_synth
+	TMPDIR=/tmp $(ORFS) DESIGN_CONFIG=flow/ilkn_rx/config.mk WORK_HOME=build/ilkn_rx/orfs \
+	    $(TOP_NETLIST)
+
+$(TOP_SYNTH): $(TOP_NETLIST) | $(LANE_ABSTRACT)
 	TMPDIR=/tmp $(ORFS) DESIGN_CONFIG=flow/ilkn_rx/config.mk WORK_HOME=build/ilkn_rx/orfs \
 	    LANE_ABSTRACT_LEF=$(abspath $(LANE_ABSTRACT)) synth
 
-build/ilkn_rx/2_floorplan.odb: $(TOP_SYNTH) $(LANE_ABSTRACT) build/ilkn_rx/floorplan.inputs
+build/ilkn_rx/2_floorplan.odb: $(TOP_SYNTH) build/ilkn_rx/floorplan.inputs | $(LANE_ABSTRACT)
 	TOP_SYNTH_ODB=$(TOP_SYNTH) $(OPENROAD) -log build/ilkn_rx/2_floorplan.log flow/scripts/top_floorplan.tcl
 
 build/ilkn_rx/3_pdn.odb: build/ilkn_rx/2_floorplan.odb build/ilkn_rx/pdn.inputs
@@ -109,7 +117,7 @@ build/ilkn_rx/4_place.odb: build/ilkn_rx/3_pdn.odb build/ilkn_rx/place.inputs
 runs/ilkn_rx_place.png: build/ilkn_rx/4_place.odb build/ilkn_rx/picture.inputs
 	PICTURE_ODB=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.25 $(PICTURE)
 
-build/ilkn_rx/5_cts.odb: build/ilkn_rx/4_place.odb build/ilkn_rx/cts.inputs
+build/ilkn_rx/5_cts.odb: build/ilkn_rx/4_place.odb build/ilkn_rx/cts.inputs $(LANE_ABSTRACT)
 	$(OPENROAD) -log build/ilkn_rx/5_cts.log flow/scripts/top_cts.tcl
 
 build/ilkn_rx/6_grt.odb: build/ilkn_rx/5_cts.odb build/ilkn_rx/grt.inputs
@@ -129,6 +137,7 @@ build/ilkn_rx/6_final.gds: build/ilkn_rx/6_final.odb build/ilkn_lane/6_final.gds
 runs/ilkn_rx_route.png: build/ilkn_rx/6_final.odb build/ilkn_rx/picture.inputs
 	PICTURE_ODB=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.25 $(PICTURE)
 
+top-netlist: $(TOP_NETLIST)
 top-synth: $(TOP_SYNTH)
 top-place: build/ilkn_rx/4_place.odb runs/ilkn_rx_place.png
 top-cts: build/ilkn_rx/5_cts.odb

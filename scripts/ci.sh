@@ -37,11 +37,13 @@ step top_function verdict build/signoff/ci_rx signoff/ilkn_rx.toml --only lock,d
 step lane_place make lane-place
 step lane_place_checks make check-place-lane
 step lane_early verdict build/signoff/ci_lane_early signoff/ilkn_lane.toml --early build/ilkn_lane/4_place.odb
-step top_synth make top-synth
+step top_netlist make top-netlist
 step top_early verdict build/signoff/ci_rx_early signoff/ilkn_rx.toml --early build/ilkn_rx/orfs/results/asap7/ilkn_rx/base/1_2_yosys.v
 step floorplan_lane make check-floorplan-lane
 step floorplan_demo make check-floorplan-demo
 step place_demo make check-place-demo
+step scan_shift_lane make scan-shift-lane SCAN_LANE_ODB=build/ilkn_lane/4_place.odb
+step scan_shift_demo make scan-shift-demo SCAN_LANE_ODB=build/ilkn_lane/4_place.odb
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -205,6 +205,7 @@ foreach pin $lane_pins lane {0 1 2 3 4 5 6 7} {
 }
 
 # each rx_clk buffered once in the strip under its partition
+estimate_parasitics -placement
 foreach lane $lanes index {0 1 2 3 4 5 6 7} {
     set pin [$lane findITerm rx_clk]
     set x [expr {[[$pin getBBox] xMin] / double($micron)}]
@@ -241,7 +242,7 @@ set lane_clock_pins [lmap lane {0 1 2 3 4 5 6 7} {get_pins u_lane$lane/core_clk}
 set mux_pin [lindex [lmap iterm [$core_mux getITerms] {
     expr {[$iterm getNet] eq $port_net ? $iterm : [continue]}}] 0]
 set trunk_pin [[$block findInst clk_trunk_root] findITerm A]
-detailed_placement
+detailed_placement -max_displacement {2000 600}
 set pads 0
 while {$pads < 16} {
     estimate_parasitics -placement
@@ -254,7 +255,7 @@ while {$pads < 16} {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[$late getNet] getName] \
         -load_pins [list [get_pins [[$late getInst] getName]/[[$late getMTerm] getName]]] \
         -location [lmap value $location {expr {$value / double($micron)}}] -buffer_name clk_pad_$pads
-    detailed_placement
+    detailed_placement -max_displacement {2000 600}
     incr pads
 }
 puts "balancing buffers: $pads"
@@ -275,7 +276,7 @@ while {$cfg_pads < 16} {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[$divider_pin getNet] getName] \
         -load_pins [list [get_pins [$divider getName]/CLK]] \
         -location [lmap value $location {expr {$value / double($micron)}}] -buffer_name clk_pad_cfg_$cfg_pads
-    detailed_placement
+    detailed_placement -max_displacement {2000 600}
     incr cfg_pads
 }
 puts "cfg_clk balancing buffers: $cfg_pads"

@@ -21,8 +21,10 @@ proc instances_of {block master_name} {
 
 # long leg
 # eight partitions side by side with 4.32 um channels, above a 3.24 um strip for the SerDes port
-# buffers and below a 6.48 um strip for the read-bus repeaters and the core_clk trunk; every
-# offset is a multiple of 4.32 um, so the partitions' rails, pins and straps land on the top's grid
+# buffers and below a 10.8 um strip for the read-bus repeaters and the core_clk trunk; every
+# offset is a multiple of 4.32 um, so the partitions' rails, pins and straps land on the top's grid.
+# With a 6.48 um strip the first global route overflowed along the leg, where every bus between the
+# partitions and the short leg runs horizontally
 set lanes [instances_of $block ilkn_lane]
 set lane_master [[lindex $lanes 0] getMaster]
 set lane_width [expr {[$lane_master getWidth] / double($micron)}]
@@ -33,12 +35,14 @@ set lane_bottom 4.32
 set channel 4.32
 set lane_pitch [expr {ceil(($lane_width + $channel) / 0.432) * 0.432}]
 set leg_right [expr {$lane_left + 8 * $lane_pitch}]
-set leg_top [expr {$lane_bottom + $lane_height + 6.48}]
+set leg_top [expr {$lane_bottom + $lane_height + 10.8}]
 
 # short leg
 # it stands at the right end, as tall as the two SRAM banks with the steering below them and the
 # output registers above, and its width follows from 52% utilization of the top's own cells and
-# SRAMs over the core outside the partitions and the notch
+# SRAMs over the short leg alone. Counting the strips and channels of the long leg as free area, as
+# the first placement did, packed the short leg to 65% and overflowed its global route, since the
+# strips take only repeaters and port buffers
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -50,8 +54,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($micron * $micron)}]
 }
 set die_height 250.56
-set leg_free [expr {($leg_right - $margin) * ($leg_top - $margin) - 8 * $lane_width * $lane_height}]
-set short_width [expr {($cell_area / 0.52 - $leg_free) / ($die_height - 2 * $margin)}]
+set short_width [expr {$cell_area / 0.52 / ($die_height - 2 * $margin)}]
 
 # the leg is never narrower than a bank: two pairs with their channels, the 256x34 macro and 4.32 um
 # at either end

@@ -1,8 +1,10 @@
-source flow/scripts/load.tcl
+source flow/scripts/load_corners.tcl
 source flow/scripts/procs.tcl
-read_liberty $kit/lib/NLDM/fakeram_256x128.lib
-read_liberty $kit/lib/NLDM/fakeram7_256x34.lib
-read_liberty build/ilkn_lane/ilkn_lane_slow.lib
+foreach corner {slow fast} {
+    read_liberty -corner $corner $kit/lib/NLDM/fakeram_256x128.lib
+    read_liberty -corner $corner $kit/lib/NLDM/fakeram7_256x34.lib
+    read_liberty -corner $corner build/ilkn_lane/ilkn_lane_$corner.lib
+}
 read_db build/ilkn_rx/5_cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/ilkn_rx.func.sdc
@@ -13,17 +15,20 @@ set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 
 # global route
-set_global_routing_layer_adjustment M2-M7 0.25
+# M6 and M7 over the partitions carry the read buses in tracks that the plan fills to about 70%,
+# so less of them is held back for pin access than on the layers below
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.10
 pin_access
 global_route -congestion_report_file build/ilkn_rx/6_grt_congestion.rpt -verbose
 
-# repair on the routes, scan_en free as before
+# repair on the routes, setup at SS and hold at FF
+# cfg_clk takes the slow latency up to its divider at FF too in a session with both corners, which
+# can only add hold buffers; scan_en stays held, as sign-off times the scan paths with it
 estimate_parasitics -global_routing
-unset_case_analysis [get_ports scan_en]
 repair_design
 repair_timing -setup -setup_margin 10 -verbose
-repair_timing -hold -hold_margin 10 -verbose
-set_case_analysis 0 [get_ports scan_en]
+repair_timing -hold -hold_margin 5 -verbose
 global_connect
 global_route -start_incremental
 puts "cells moved out of the notch: [move_out_of_notch $block]"
@@ -37,3 +42,4 @@ set ::global_route_parasitics 1
 report_clock_skew
 source flow/scripts/report_timing.tcl
 report_checks -through [get_pins {u_lane0/rd_data[*]}] -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -corner fast -group_path_count 1 -digits 1

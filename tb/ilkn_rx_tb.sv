@@ -1075,7 +1075,7 @@ module ilkn_rx_tb;
       if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0) fail("an AXI ready is high during core reset");
       if (axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0) fail("an AXI response valid is high during core reset");
       clear_assembly();
-    end else begin
+    end else if ($time > 0) begin
       if (!xoff_known(tx_peer_xoff))
         fail($sformatf("tx_peer_xoff %04h was never sent in a good control word", tx_peer_xoff));
       if (held_valid) begin
@@ -1234,7 +1234,8 @@ module ilkn_rx_tb;
 
   task automatic apply_resets();
     // at time zero the resets start released for a moment, so that their assertion is an edge,
-    // which clears the reset synchronizers of a netlist whose flops start at random values
+    // which clears the reset synchronizers of a netlist whose flops start at random values; the
+    // output checks leave that moment out
     if ($time == 0) begin
       core_rst_n = 1'b1;
       rx_rst_n = 8'hFF;

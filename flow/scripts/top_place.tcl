@@ -14,7 +14,9 @@ set_wire_rc -clock -layer M5
 # the placer's congestion estimate counts every net's box over the notch, where no track is free, so
 # 37% of its tiles read as overflowed from the first pass on and routability mode only inflated cells;
 # the top is placed timing-driven and its congestion judged by global route
-global_placement -density 0.62 -timing_driven
+# the timing-driven pass keeps no repair buffers: kept from an overflow of 0.63 on, they made the
+# wire length grow 25-fold and the placement diverge once the short leg was widened
+global_placement -density 0.62 -timing_driven -keep_resize_below_overflow 0
 
 # scan chains
 # the top's own chains run through the core_clk flops and then the cfg_clk flops, and the

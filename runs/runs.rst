@@ -8,7 +8,7 @@ cell area from ``report_design_area``. A commit with a plus sign is that commit 
 constraint changes that the run's record describes, not yet committed; two plus signs add the
 working tree's RTL after that commit (the read side's empty test prepared a cycle ahead, and the
 lane status registered at the top). Overflow and DRC are given only where global or detailed
-route ran, and no run has reached detailed route. The run marked stopped was ended during timing
+route ran; DRC is the detailed router's count at its end. The run marked stopped was ended during timing
 repair, and its figures are the repair loop's own.
 
 =========  ==========  ===============  ==========  ============  ==========  ========  =====  ===========  ==========================
@@ -29,9 +29,22 @@ ilkn_rx    c80ab2e+    Timing repair    -246.6 ps   -35,005 ps                  
 ilkn_lane  c80ab2e++   Placement        -4.9 ps     -65 ps        +40.6 ps                     1,929 um2    lane_placement_repair.rst
 ilkn_lane  c80ab2e++   Clock tree       -22.8 ps    -1,357 ps     +3.8 ps                      2,059 um2    lane_clock_tree.rst
 ilkn_lane  c80ab2e++   Global route     -22.7 ps    -1,499 ps     +3.2 ps     0                2,059 um2    lane_clock_tree.rst
+ilkn_lane  8ee564b     Global route     -57.1 ps    -57 ps        +11.8 ps    0                2,023 um2    lane_route.rst
+ilkn_lane  93d68de     Placement        +29.7 ps    0             +40.6 ps                     1,897 um2    lane_route.rst
+ilkn_lane  93d68de     Clock tree       +4.7 ps     0             +10.3 ps                     2,023 um2    lane_route.rst
+ilkn_lane  93d68de     Global route     +3.2 ps     0             +9.5 ps     0                2,023 um2    lane_route.rst
+ilkn_lane  93d68de     Routed           +11.1 ps    0             +2.8 ps     0         0      2,023 um2    lane_route.rst
+ilkn_lane  c2d7008     Routed           +11.2 ps    0             +7.7 ps     0         0      2,045 um2    lane_route.rst
+ilkn_rx    4289b59     Placement        +22.8 ps    0             +40.6 ps                     49,908 um2   top_route.rst
+ilkn_rx    4289b59     Clock tree       -120.0 ps   -646 ps       +9.6 ps                                   top_route.rst
+ilkn_rx    4289b59     Global route                                           164,523                       top_route.rst (probe)
 =========  ==========  ===============  ==========  ============  ==========  ========  =====  ===========  ==========================
 
 The partition was placed once more on commit 15cad28 in a clean checkout, with the lanes' read
 port restructured (``make lane-place``, 6 threads): core_clk setup WNS -18.6 ps, TNS -1,035 ps
 over 84 endpoints, rx_clk +452.4 ps, hold +40.2 ps, 57.8% utilization, 9,929 cells from
 synthesis. The top was not placed again on that RTL.
+
+From 93d68de on, the routed rows are timed on the extracted SPEF, and hold is given at SS; the
+full sign-off runs judge every corner (runs/lane_route.rst). The top's area of 4289b59 counts
+the SRAMs and partitions as ``report_design_area`` does.

@@ -1694,8 +1694,11 @@ module ilkn_rx_tb;
       peer_ack_seen <= 1'b1;
       peer_lane_seen_ack <= tx_peer_map_lane;
     end
-    if (tx_peer_map_req === 1'b1 && tx_peer_map_ack === 1'b1) fail("tx_peer_map_req and tx_peer_map_ack both high");
-    if (tx_map_req === 1'b1 && tx_map_ack === 1'b1) fail("tx_map_req and tx_map_ack both high");
+    // these outputs clear on the first clock edge of the reset, which comes after time zero
+    if ($time > 0) begin
+      if (tx_peer_map_req === 1'b1 && tx_peer_map_ack === 1'b1) fail("tx_peer_map_req and tx_peer_map_ack both high");
+      if (tx_map_req === 1'b1 && tx_map_ack === 1'b1) fail("tx_map_req and tx_map_ack both high");
+    end
   end
 
   // REQ(5), then ANNOUNCE(7, 2) in the given number of control words, then REQ(5) again and none

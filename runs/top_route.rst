@@ -1,0 +1,73 @@
+Clock trees and first global route of the top
+=============================================
+
+The top's clock stage (``top_cts.tcl``) builds the register trees with the tree builder and
+draws the rest by script:
+
+- The partitions' core_clk pins and the SRAMs' clock pins leave the register tree before it is
+  built. The SRAMs then hang on the leaf buffer of core_clk nearest to each clock pin.
+- The core clock mux stands beside the port at twice its synthesized drive, and the wire from
+  it to the tree's root, which the tree builder puts at the sinks' centre, is buffered.
+- The cfg_clk divider, its inverter, buffer and mux stand beside the core mux. The divider is
+  clocked from the root of the core tree, its other loads sit behind buffers of their own, and
+  the nets that carry cfg_clk to its mux are kept from repair.
+- The core_clk trunk is a chain of repeaters along the strip over the partitions to the leg's
+  middle, then a balanced binary tree of placed BUFx12f buffers, with branches equal in length
+  down to the eight partition pins.
+- Each rx_clk gets one buffer in the strip under its partition.
+- Buffers on the mux's input or on the trunk's root bring the short leg's mean register arrival
+  within 15 ps of the partitions' (their pin arrival plus the clock tree path of the
+  partition's slow Liberty view), and buffers on the divider's clock pin do the same for cfg_clk.
+
+Runs
+----
+
+All runs at SS on placement parasitics, 8 threads.
+
+==========================  =============  ==============  ==========  ==============  ==========
+Placement                   Short leg      Partitions      cfg_clk     Setup WNS       Hold
+==========================  =============  ==============  ==========  ==============  ==========
+earlier placement          517.1 ps       523.3 ps        527.1 ps    +13.2 ps        +10.0 ps
+4289b59                     519.9 ps       525.2 ps        520.7 ps    -120.0 ps       +9.6 ps
+==========================  =============  ==============  ==========  ==============  ==========
+
+Arrivals are mean clock arrivals from the core_clk port. The earlier placement is the one of
+the previous record, on RTL before 8ee564b, with the first form of the stage. On 4289b59 the balancing added one
+buffer ahead of the trunk and one on the divider's clock pin. Setup after the stage's repair
+missed on 13 cfg_clk endpoints and one core_clk endpoint. The worst is a half-cycle path from
+a lane status register in the strip over the partitions to the AXI read data in the short
+leg, 785 ps of data path with its wire buffers, launched at 655 ps where the short leg's
+mean is 520 ps and captured at 442 ps. The tree's spread is the cause, and the report read::
+
+    Clock cfg_clk
+     556.76 source latency u_csr.ar_word[8]$_DFFE_PP_/CLK ^
+    -446.06 target latency u_csr.axi_rdata[13]$_DFFE_PP_/CLK ^
+
+The first runs of the stage found three faults, which the script now avoids: the divider had
+hung on a core_clk leaf at 785 ps, so that cfg_clk arrived 540 ps after core_clk; hold repair
+then filled the divider's output with twelve buffers, which delayed cfg_clk further; and the
+tree's root buffer stood 190 um from the mux, with 265 ps on that one wire.
+
+Global route of 4289b59
+-----------------------
+
+Global route with M2 to M7 held back by 0.25 did not converge in ten extra iterations. A probe
+with two extra iterations gave::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              784277        377086           48.08%            15 /  1 / 43227
+    M3             1023649        570181           55.70%             2 /  8 / 28629
+    M4              862917        384290           44.53%            18 /  1 / 35870
+    M5             1082135        463990           42.88%             1 /  5 / 7512
+    M6              928722        488980           52.65%            26 /  2 / 44127
+    M7             1048728        305001           29.08%             2 /  8 / 5158
+    Total          5730428       2589528           45.19%            64 / 25 / 164523
+
+Sorted by region, the overflow lay in the notch (17,593 in 9,994 gcells without capacity), in
+the short leg (14,357), over the partitions (7,637, and 2,707 where no track is free) and in
+the strip over them (387). The short leg held the top's cells and SRAMs at 65%, since its
+width had been sized with the long leg's strips and channels counted as free area, and every
+bus between the partitions and the short leg ran horizontally through the 6.48 um strip and
+the M6 corridor. The floorplan now sizes the short leg for 52% of the top's cells and SRAMs
+alone (outline 462.24 x 250.56 um, short leg 152.7 um wide) and draws a 10.8 um strip, and
+global route holds back 0.10 of M6 and M7 in place of 0.25.

@@ -13,49 +13,66 @@ reordering a packet.
 The block is built in ASAP7 at two levels: the lane partition `ilkn_lane`, hardened once and
 placed eight times, and the top `ilkn_rx` with ten SRAM macros.
 
+![ilkn_lane routed](runs/ilkn_lane_route.png)
+
+The routed partition (left, 33.8 x 108 um) and the top as placed (below).
+
 ![ilkn_rx placed](runs/ilkn_rx_place.png)
 
 ## Status
 
-**Not signed off.** The RTL, the bench, both modes' constraints and both levels' placement
-exist at full size. Routing, GDS, the hand-off views and the first full sign-off run are open.
-The placement figures come from the runs in [runs/runs.rst](runs/runs.rst), the top's on commit c80ab2e with the flow of be7c918; the RTL has changed since (the lanes' read port, the top's status registers and the output sideband load). The partition was placed again on commit 15cad28 from a clean checkout (core_clk -18.6 ps over 84 endpoints, rx_clk +452.4 ps, hold +40.2 ps, 9,929 cells synthesized); the top has not been placed again. The bench, coverage and mutant figures are from commit c80ab2e and later. Figures that rest on the typical-only SRAM views or on the
-partition's views written before routing are estimates.
+**Not signed off.** The partition is routed to GDS with its views, and its full sign-off run
+leaves two items open. The top is synthesized and placed on the final RTL; its clock trees,
+routing and GDS are open. Figures below name the commit and run that gave them. Figures that
+rest on the typical-only SRAM views are estimates.
 
 | Item | State |
 |---|---|
 | Specification, interface, integration notes, design review | written (doc/) |
 | Protocol models | both Murphi models pass, each seeded fault caught (`make model`) |
-| RTL | every unit at full size; not frozen |
-| Bench | twelve runs pass on the RTL (`signoff --only bench`) |
-| Coverage | passes at both levels (90% lines and branches) |
-| Mutants | partition passes (28 of 30); top 25 of 30 against 26 needed, listed in signoff/pending |
-| Placement | both levels placed and repaired; the top meets setup at placement, the partition misses by 22.8 ps after its clock trees |
-| Clock trees, routing, GDS, views | partition: trees and global route without overflow; top: open |
-| Full sign-off | not run |
+| RTL | every unit at full size; not frozen, since the top has not been routed on it |
+| Bench | twelve runs pass (`signoff --only bench`, 23 of 23 items) |
+| Coverage | 100% of lines and branches at both levels by `scripts/coverage.sh` (55 lines of constant functions waived); signoff's own figures 98.2% and 99.4% lines |
+| Mutants | partition passes (28 of 30); top 29 of 30 |
+| Partition | routed without a violation, GDS, abstract LEF and one Liberty view per corner; full sign-off: 24 checks pass, hold at FF and gatesim open (run on c2d7008) |
+| Top | placed on the final RTL; the clock stage (trunk, register trees, balancing) is written and ran on an earlier placement; global route of that placement overflowed, and routing is open |
+| Full sign-off of the top | not run |
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Payload of the sustained workload | at least 185 Gb/s | 188.07 Gb/s (0.691 beats a cycle) | bench `workload` |
-| Lane removal under traffic, 256-word metaframes | nothing lost or reordered at 7/8 rate | nothing lost, 164.86 Gb/s on 7 lanes | bench `lane_removal` |
+| Lane removal under traffic, 256-word metaframes | nothing lost or reordered at 7/8 rate | nothing lost, 164.95 Gb/s on 7 lanes | bench `lane_removal` |
 | Short packets at line rate | nothing lost | nothing lost, 0.952 beats a cycle | bench `short_packets` |
-| Setup slack at SS, 5% OCV, locked uncertainty | 0 at sign-off; within 47 ps at placement | top placed: core_clk +30.8 ps, cfg_clk +30.3 ps, rx_clk met; partition placed +2.4 ps (c80ab2e) and -18.6 ps (15cad28), after its trees -22.8 ps (estimates, ideal or estimated clocks) | runs/top_placement.rst, runs/lane_clock_tree.rst |
-| Hold slack, uncertainty 8 ps | 0 at SS and FF | +40.4 ps top placed, +3.8 ps partition with trees (SS only) | same |
-| Fixed read path, lane 0 to the steering register | one core_clk cycle | +212.1 ps in a placement of the top with the final flow, not re-read on the delivered one | runs/top_placement.rst |
-| Gray bus datapath delay / bit-to-bit skew | 500 ps / 100 ps | bounded by set_max_delay 500 ps in both levels' SDC; skew not measured | signoff --early (sdc, constrained) |
-| Clock skew per domain and level | 80 ps | partition: rx_clk 57 ps, core_clk 27 ps; top tree not built | runs/lane_clock_tree.rst |
-| Insertion delay | rx_clk 350 ps, core_clk 595 ps, cfg_clk 420 ps | rx_clk 245 to 302 ps; core_clk and cfg_clk not built | runs/lane_clock_tree.rst |
-| Port budgets | SerDes 435/40 ps, output bus 425 ps, ready 470 ps, transmitter 330 ps, AXI 850 ps | in the SDC through at_mean_arrival; sdc check passes | signoff --early |
-| Utilization | partition 57%, top 52% | partition 58% placed, 63% with trees; top 53.6% placed | runs/runs.rst |
+| Setup slack at SS, 5% OCV, locked uncertainty | 0 at sign-off | partition routed: met (signoff slack on c2d7008; own report core_clk +11.2 ps, rx_clk +329.9 ps); top: see runs/top_route.rst | runs/lane_route.rst |
+| Hold slack, uncertainty 8 ps | 0 at every corner | partition: met at SS and TT, FF -2.7 ps on 2 scan inputs | signoff slack (c2d7008) |
+| Fixed read path, lane 0 to the steering register | one core_clk cycle | +212.1 ps at placement of c80ab2e; not re-read since | runs/top_placement.rst |
+| Gray bus datapath delay / bit-to-bit skew | 500 ps / 100 ps | max delay in the SDC, signoff constrained passes; skew 8.8, 15.6, 7.0 and 18.8 ps on the four buses (routed partition, 93d68de) | check-gray-skew-lane |
+| Clock skew per domain and level | 80 ps | partition routed: rx_clk 42.4 ps, core_clk 33.0 ps (93d68de); top: open | check-clocks-lane |
+| Insertion delay | rx_clk 350 ps, core_clk 595 ps, cfg_clk 420 ps | rx_clk 281.9 ps from the partition pin (93d68de); core_clk through the hierarchy 520 to 525 ps in the trial trees of the top (estimate, placement parasitics) | check-clocks-lane, runs/top_route.rst |
+| Port budgets | SerDes 435/40 ps, output bus 425 ps, ready 470 ps, transmitter 330 ps, AXI 850 ps | in the SDC through at_mean_arrival; sdc check passes at both levels | signoff sdc |
+| Utilization | partition 57%, top 52% | partition 58% placed, 62% routed; top: see runs/top_route.rst | runs/runs.rst |
 | Channels between partitions | at most 12 um | 4.32 um | check_floorplan |
-| SLVT share per level | at most 35% | partition 2.9% with its trees, top 0.03% (15 of 52,880) | check_vt, run records |
-| Routing layers | partition M1 to M6, top M1 to M7 | set in both levels; partition's global route on M2 to M6 without overflow | runs/lane_clock_tree.rst |
-| Static IR drop | 1% partition, 2% top | not run | |
-| Cells | partition estimate 21,000; top estimate 18,000 | partition 9,512 at EB_DEPTH 30 (before the read-port restructure); top 49,548 (first placement) | runs/eb_depth.rst |
-| Coverage | 90% lines and branches | passes at both levels | signoff coverage |
-| Mutants | 85% of 30, 70% of 20 in control | partition 28 of 30 and 17 of 20; top 25 of 30 and 17 of 20 | signoff mutants |
+| SLVT share per level | at most 35% | partition 2.9% with its trees; top 0.03% at its first placement | check_vt |
+| Routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6, signoff routing passes | signoff routing (c2d7008) |
+| Static IR drop | 1% partition, 2% top | partition passes signoff ir | signoff ir (c2d7008) |
+| Cells | partition estimate 21,000; top estimate 18,000 | partition 9,191 in synthesis (signoff size); top 55,608 placed cells (own logic, first placement of this session) | signoff size, runs/top_route.rst |
+| Coverage | 90% lines and branches | 100% at both levels | scripts/coverage.sh |
+| Mutants | 85% of 30, 70% of 20 in control | partition 28 of 30 and 17 of 20; top 29 of 30 | signoff mutants |
+
+Known weaknesses, each listed in signoff/pending or runs/:
+
+- Hold at FF misses by 2.7 ps on two scan inputs of the partition. Hold is repaired at both
+  corners at global route with a 3 ps margin, and detailed routing took the margin. A repair on
+  the routed database was tried and dropped (runs/lane_route.rst).
+- The top's first global route, on the earlier short leg, overflowed by 164,523 along the leg,
+  in the short leg and through the notch. The short leg and the strip were widened, and the
+  placement on the new floorplan is recorded in runs/top_route.rst.
+- A control-slot word whose payload bit 63 is 0 is decoded as a control word by the RTL and as
+  a data word with an error by the reference model; the specification does not decide it.
+- The partition has no shift-mode timing view, so shift through the partitions is not timed at
+  the top.
 
 ## Layout of the repository
 
@@ -82,8 +99,11 @@ sign-off; only its SIGNOFF PASS counts as signed off. The Murphi models need Deb
 | Command | Result |
 |---|---|
 | `bash .ci/run` | the test command: installs what it uses and runs `make ci` |
-| `make ci` | model tests, the partition's white-box check, bench and mutants at both levels, the partition through placement, early sign-off at both levels, placed-design and floorplan checks with their failure demonstrations |
-| `make lane-place`, `make top-place` | a level through placement, with a database per stage under `build/` |
+| `make ci` | model tests, the partition's white-box check, coverage, bench and mutants at both levels, the partition through placement, the top's netlist, early sign-off at both levels, placed-design, floorplan and scan shift checks with their failure demonstrations |
+| `make lane-route`, `make lane-views` | the partition to GDS, and its abstract LEF and Liberty views, a database per stage under `build/` |
+| `make top-place`, `make top-cts`, `make top-route` | the top through each stage |
+| `make signoff` | every level to GDS, both sign-off runs and every own check |
+| `make coverage`, `make scan-shift`, `make metrics` | line and branch coverage, the scan shift simulation, clock, Gray-skew and flat-timing checks |
 | `make model` | the Murphi models (outside CI) |
 | `make xcheck`, `make check-vt`, `make check-floorplan` | four-state reset check, SLVT share, floorplan and scan targets |
 

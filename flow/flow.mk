@@ -30,7 +30,7 @@ build/ilkn_lane/cts.inputs: INPUTS = flow/scripts/lane_cts.tcl flow/scripts/proc
 build/ilkn_lane/abstract.inputs: INPUTS = flow/scripts/lane_abstract.tcl
 build/ilkn_lane/grt.inputs: INPUTS = flow/scripts/lane_grt.tcl flow/scripts/load_corners.tcl flow/scripts/procs.tcl flow/scripts/report_timing.tcl constraints/ilkn_lane.func.sdc flow/ilkn_lane/config.mk
 build/ilkn_lane/route.inputs: INPUTS = flow/scripts/lane_route.tcl flow/scripts/procs.tcl constraints/ilkn_lane.func.sdc flow/ilkn_lane/config.mk
-build/ilkn_lane/final.inputs: INPUTS = flow/scripts/lane_final.tcl flow/scripts/sweep.tcl flow/scripts/procs.tcl flow/scripts/report_timing.tcl constraints/ilkn_lane.func.sdc
+build/ilkn_lane/final.inputs: INPUTS = flow/scripts/lane_final.tcl flow/scripts/procs.tcl flow/scripts/report_timing.tcl constraints/ilkn_lane.func.sdc
 build/%/gds.inputs: INPUTS = flow/scripts/gds.sh
 build/ilkn_rx/synth.inputs: INPUTS = $(TOP_RTL) constraints/ilkn_rx.func.sdc flow/ilkn_rx/config.mk flow/synth.mk
 build/ilkn_rx/floorplan.inputs: INPUTS = flow/scripts/top_floorplan.tcl flow/scripts/procs.tcl flow/scripts/load.tcl
@@ -39,7 +39,7 @@ build/ilkn_rx/place.inputs: INPUTS = flow/scripts/top_place.tcl flow/scripts/pro
 build/ilkn_rx/cts.inputs: INPUTS = flow/scripts/top_cts.tcl flow/scripts/procs.tcl flow/scripts/report_timing.tcl constraints/ilkn_rx.func.sdc flow/ilkn_rx/config.mk
 build/ilkn_rx/grt.inputs: INPUTS = flow/scripts/top_grt.tcl flow/scripts/load_corners.tcl flow/scripts/procs.tcl flow/scripts/report_timing.tcl constraints/ilkn_rx.func.sdc flow/ilkn_rx/config.mk
 build/ilkn_rx/route.inputs: INPUTS = flow/scripts/top_route.tcl flow/scripts/procs.tcl constraints/ilkn_rx.func.sdc flow/ilkn_rx/config.mk
-build/ilkn_rx/final.inputs: INPUTS = flow/scripts/top_final.tcl flow/scripts/sweep.tcl flow/scripts/procs.tcl flow/scripts/report_timing.tcl constraints/ilkn_rx.func.sdc
+build/ilkn_rx/final.inputs: INPUTS = flow/scripts/top_final.tcl flow/scripts/procs.tcl flow/scripts/report_timing.tcl constraints/ilkn_rx.func.sdc
 build/%/picture.inputs: INPUTS = flow/scripts/picture.tcl
 
 # lane partition

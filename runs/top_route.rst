@@ -29,6 +29,7 @@ Placement                   Short leg      Partitions      cfg_clk     Setup WNS
 ==========================  =============  ==============  ==========  ==============  ==========
 earlier placement          517.1 ps       523.3 ps        527.1 ps    +13.2 ps        +10.0 ps
 4289b59                     519.9 ps       525.2 ps        520.7 ps    -120.0 ps       +9.6 ps
+20c1a91 (wider short leg)   544.3 ps       536.9 ps        545.7 ps    +20.8 ps        +10.0 ps
 ==========================  =============  ==============  ==========  ==============  ==========
 
 Arrivals are mean clock arrivals from the core_clk port. The earlier placement is the one of
@@ -71,3 +72,24 @@ bus between the partitions and the short leg ran horizontally through the 6.48 u
 the M6 corridor. The floorplan now sizes the short leg for 52% of the top's cells and SRAMs
 alone (outline 462.24 x 250.56 um, short leg 152.7 um wide) and draws a 10.8 um strip, and
 global route holds back 0.10 of M6 and M7 in place of 0.25.
+
+Placement and trees on the widened floorplan (20c1a91)
+-------------------------------------------------------
+
+The first placement on the widened floorplan diverged: its timing-driven pass kept the repair
+buffers of ``repair_design`` from an overflow of 0.63 on, the wire length grew 25-fold, and the
+placer stopped at its iteration limit with an overflow of 0.68. With
+``-keep_resize_below_overflow 0`` it converged, and the placed top read core_clk and cfg_clk
++30.8 ps, hold +38.8 ps, and +192.0 ps on the read path from lane 0 to the steering register
+(ideal clocks). Twelve pins miss the 320 ps slew limit, eight of them the D inputs of
+``u_deskew.ahead``, and four are the dead ``scan_out`` ties that the final stage removes. The
+placed core is at 45.3% by the floorplan check's measure (cells 9,180 um2 and SRAMs 11,986 um2),
+against the plan's 52%.
+
+The scan shift simulation on this placed netlist shifts all eight top chains at their traced
+lengths (7,320, 7,320, 7,312 and 2,624 flops through the partitions, 2,486, 2,486, 2,486 and
+2,485 through the top), and fails each of the top's own four on the two drivers of its
+``scan_out`` net, which only the final stage's sweep takes away.
+
+The trees met setup and hold on placement parasitics. Global route was stopped after seven
+extra iterations that had not removed its overflow; the probe's figures follow.

@@ -1,6 +1,5 @@
 source flow/scripts/load.tcl
 source flow/scripts/procs.tcl
-source flow/scripts/sweep.tcl
 read_db build/ilkn_lane/6_route.odb
 set ::clock_tree_built 1
 read_sdc constraints/ilkn_lane.func.sdc

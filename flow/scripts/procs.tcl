@@ -150,15 +150,7 @@ proc stitch_scan_chains {block clocks first_chain chains} {
         set tied [$port_term getNet]
         $port_term disconnect
         $port_term connect $previous
-        foreach iterm [$tied getITerms] {
-            set driver [$iterm getInst]
-            if {[string match TIE* [[$driver getMaster] getName]] && [llength [$tied getITerms]] == 1} {
-                odb::dbInst_destroy $driver
-            }
-        }
-        if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
-            odb::dbNet_destroy $tied
-        }
+        remove_unloaded $tied
         puts "chain $port on $clocks: [llength [lindex $members $chain]] flops, $latches lockup latches"
     }
 }
@@ -219,4 +211,48 @@ proc move_out_of_notch {block} {
         }
     }
     return $moved
+}
+
+# a net without loads goes with its driver, and so in turn does every net that fed only that
+# driver; synthesis tied each scan_out low through a buffer, and once the port is on the chain
+# the tie and buffer drive a net that keeps the port's name, which a written netlist would join
+# to the port again
+proc remove_unloaded {net} {
+    if {[llength [$net getBTerms]] > 0} {
+        return 0
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return 0
+        }
+        set driver [$iterm getInst]
+    }
+    set removed 0
+    if {$driver ne ""} {
+        set inputs {}
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $driver
+        incr removed
+        foreach input $inputs {
+            incr removed [remove_unloaded $input]
+        }
+    }
+    odb::dbNet_destroy $net
+    return $removed
+}
+
+proc remove_dead_port_drivers {block} {
+    set removed 0
+    foreach net [$block getNets] {
+        set port [$block findBTerm [$net getName]]
+        if {$port ne "NULL" && [$port getNet] ne $net && [$net getSigType] eq "SIGNAL"} {
+            incr removed [remove_unloaded $net]
+        }
+    }
+    return $removed
 }

@@ -1,6 +1,5 @@
 source flow/scripts/load.tcl
 source flow/scripts/procs.tcl
-source flow/scripts/sweep.tcl
 read_liberty $kit/lib/NLDM/fakeram_256x128.lib
 read_liberty $kit/lib/NLDM/fakeram7_256x34.lib
 read_liberty build/ilkn_lane/ilkn_lane_slow.lib

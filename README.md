@@ -21,9 +21,10 @@ The routed partition (left, 33.8 x 108 um) and the top as placed (below).
 
 ## Status
 
-**Not signed off.** The partition is routed to GDS with its views, and its full sign-off run
-leaves two items open. The top is synthesized and placed on the final RTL; its clock trees,
-routing and GDS are open. Figures below name the commit and run that gave them. Figures that
+**Not signed off.** The partition is routed to GDS with its views; its full sign-off run
+(c2d7008) left hold at FF (2.7 ps on two scan inputs) and gatesim open, and gatesim has passed
+since on 20c1a91. The top is placed on the final RTL and has its clock trees; its routing, GDS
+and sign-off are open. Figures below name the commit and run that gave them. Figures that
 rest on the typical-only SRAM views are estimates.
 
 | Item | State |
@@ -35,7 +36,7 @@ rest on the typical-only SRAM views are estimates.
 | Coverage | 100% of lines and branches at both levels by `scripts/coverage.sh` (55 lines of constant functions waived); signoff's own figures 98.2% and 99.4% lines |
 | Mutants | partition passes (28 of 30); top 29 of 30 |
 | Partition | routed without a violation, GDS, abstract LEF and one Liberty view per corner; full sign-off: 24 checks pass, hold at FF and gatesim open (run on c2d7008) |
-| Top | placed on the final RTL; the clock stage (trunk, register trees, balancing) is written and ran on an earlier placement; global route of that placement overflowed, and routing is open |
+| Top | placed on the final RTL (core_clk and cfg_clk +30.8 ps, read path from lane 0 +192.0 ps); clock trees built and balanced (short leg 544 ps, partitions 537 ps, cfg_clk 546 ps, setup +20.8 ps, hold +10.0 ps, on 20c1a91); global route not yet free of overflow, so detailed routing, GDS and sign-off are open |
 | Full sign-off of the top | not run |
 
 ## Targets and results

@@ -93,3 +93,22 @@ lengths (7,320, 7,320, 7,312 and 2,624 flops through the partitions, 2,486, 2,48
 
 The trees met setup and hold on placement parasitics. Global route was stopped after seven
 extra iterations that had not removed its overflow; the probe's figures follow.
+
+Probe of the global route with two extra iterations, M2 to M5 held back by 0.25 and M6 and M7 by
+0.10::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1020828        284135           27.83%             5 /  1 / 719
+    M3             1326507        391207           29.49%             1 /  3 / 320
+    M4             1092356        238883           21.87%             5 /  1 / 1640
+    M5             1306068        268027           20.52%             1 /  3 / 331
+    M6             1350736        395022           29.24%             8 /  0 / 6045
+    M7             1552604        138991            8.95%             1 /  7 / 631
+    Total          7649099       1716265           22.44%            21 / 15 / 9686
+
+By region the overflow is now over the partitions (4,024, and 2,340 where no track is free),
+in the short leg (1,778), in the notch (865) and in the strip (622). Most of it is the read
+buses on M6 over the partitions, outside the corridor's upper 70 um, where the partitions' own
+M6 wiring leaves no track. The next step is to keep the buses in the corridor: a routing
+blockage on M6 over the lower part of each partition for the top's nets, or the partitions'
+own signals kept off M6 altogether.

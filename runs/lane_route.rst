@@ -78,3 +78,23 @@ The crossing list and the latch entry were written from that run, the bench now 
 resets for one picosecond at time zero, and hold is repaired at both corners at global route
 (308 buffers with a 3 ps margin). An ECO stage that repaired hold on the routed database was
 tried first and dropped: its detailed route reported 320,000 violations in its first iteration.
+
+Sign-off (c2d7008)
+------------------
+
+The partition routed with hold repaired at both corners at global route was signed off in
+full with ``--record``, and ``runs/signoff.csv`` holds its figures::
+
+    SIGNOFF FAIL ilkn_lane (not signed off): 24 passed; failed: gatesim, slack; not applicable:
+    frozen, macros, antenna, rebuilt, levels, goals, faults, record
+    figures: ... synth_cells=9875 die_area_um2=3592.5 core_area_um2=3292 cell_area_um2=2016.4
+    wire_length_um=63033 power_mw=4.619 period_ns=0.94118 setup_slack_ns=0.010723
+    hold_slack_ns=-0.002696 timed_endpoints=12602 ...
+
+``slack`` failed on hold at FF only, by 2.7 ps on two scan inputs (``u_descrambler.aligned_valid``
+and ``u_descrambler.aligned_header[0]`` to ``SI`` pins of elastic buffer entries), in both modes.
+``gatesim`` failed at time zero, where the bench checked ``tx_peer_xoff`` in the picosecond in
+which it holds the resets released. With that check and the lane-map checks kept off time zero
+(20c1a91), ``signoff run --only gatesim`` passed all 24 items. A swap of the launching flops to
+RVT by the project's own FF timing was tried and not kept: its session named other endpoints
+than sign-off did, and read new misses after the swap.

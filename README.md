@@ -68,8 +68,11 @@ Known weaknesses, each listed in signoff/pending or runs/:
   corners at global route with a 3 ps margin, and detailed routing took the margin. A repair on
   the routed database was tried and dropped (runs/lane_route.rst).
 - The top's first global route, on the earlier short leg, overflowed by 164,523 along the leg,
-  in the short leg and through the notch. The short leg and the strip were widened, and the
-  placement on the new floorplan is recorded in runs/top_route.rst.
+  in the short leg and through the notch. With the short leg sized for the top alone and a
+  10.8 um strip, a probe overflows by 9,686, most of it on M6 over the partitions outside their
+  corridor (runs/top_route.rst). The top is then at 45.3% against the plan's 52%.
+- The top's four own scan chains end on a `scan_out` net with two drivers in databases stitched
+  before 0083437; the final stage removes the dead tie, and stitching now does so itself.
 - A control-slot word whose payload bit 63 is 0 is decoded as a control word by the RTL and as
   a data word with an error by the reference model; the specification does not decide it.
 - The partition has no shift-mode timing view, so shift through the partitions is not timed at

@@ -112,3 +112,17 @@ buses on M6 over the partitions, outside the corridor's upper 70 um, where the p
 M6 wiring leaves no track. The next step is to keep the buses in the corridor: a routing
 blockage on M6 over the lower part of each partition for the top's nets, or the partitions'
 own signals kept off M6 altogether.
+
+Own clock check on the top's trees (20c1a91, placement parasitics)::
+
+    FAIL core_clk top insertion: 682.8 ps from the port core_clk to scan_lockup_u_lane2_0/CLK (at most 595), 9816 sinks
+    FAIL core_clk top skew: 525.9 ps (at most 80) between u_clocking.divider$_SDFF_PN0_/CLK and scan_lockup_u_lane2_0/CLK
+    PASS cfg_clk insertion: 303.9 ps from the divider output (at most 420), 170 sinks
+    PASS cfg_clk skew: 14.7 ps (at most 80)
+    FAIL cfg_clk to core_clk balance skew: 525.9 ps (at most 80), the same two sinks
+    NOTE partition pins: core_clk 309.8 to 311.8 ps, rx_clk 28.4 ps
+
+The two ends of that spread are the divider, which the stage clocks from the tree's root on
+purpose, and the lockup latches at the partition joins, which hang on the register tree far
+from their flops. The check counts both as sinks. Neither is judged here to be the tree's own
+skew, and the figure for the top's registers alone has not been taken yet.

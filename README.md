@@ -38,6 +38,7 @@ rest on the typical-only SRAM views are estimates.
 | Partition | routed without a violation, GDS, abstract LEF and one Liberty view per corner; full sign-off: 24 checks pass, hold at FF and gatesim open (run on c2d7008) |
 | Top | placed on the final RTL (core_clk and cfg_clk +30.8 ps, read path from lane 0 +192.0 ps); clock trees built and balanced (short leg 544 ps, partitions 537 ps, cfg_clk 546 ps, setup +20.8 ps, hold +10.0 ps, on 20c1a91); global route not yet free of overflow, so detailed routing, GDS and sign-off are open |
 | Full sign-off of the top | not run |
+| CI | `bash .ci/run` passed from a clean clone of 0083437 with an empty HOME, 15 of 15 steps in 2,193 s |
 
 ## Targets and results
 

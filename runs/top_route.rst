@@ -91,8 +91,9 @@ lengths (7,320, 7,320, 7,312 and 2,624 flops through the partitions, 2,486, 2,48
 2,485 through the top), and fails each of the top's own four on the two drivers of its
 ``scan_out`` net, which only the final stage's sweep takes away.
 
-The trees met setup and hold on placement parasitics. Global route was stopped after seven
-extra iterations that had not removed its overflow; the probe's figures follow.
+The trees met setup and hold on placement parasitics. Global route was stopped twice without
+removing its overflow, after seven and after 21 extra iterations (the second at 2.5 minutes an
+iteration); the probe's figures follow.
 
 Probe of the global route with two extra iterations, M2 to M5 held back by 0.25 and M6 and M7 by
 0.10::

@@ -117,12 +117,17 @@ foreach lane $lanes {
 # receive buffer
 # the banks are rows of four 256x128 macros, bank 0 below bank 1, in mirrored pairs whose pins
 # face a 12.96 um channel for the pair's data registers and hold buffers; each 256x34 macro
-# stands at the right end of its bank
+# stands at the right end of its bank. The read buses leave the strip over the partitions at its
+# height, so the banks stand below and above it with the steering in the row between them. With
+# bank 0 across the strip's height (bottoms at 43.2 and 135.84 um), the placement of 373d6df put
+# the steering and word registers across bank 0's upper half, and its first pin channel reached
+# 85% of its area with 300 BUFx16f bus repeaters and 358 AO22x1 next to the macros' M4 pins
 set data_rams [instances_of $block fakeram_256x128]
 set side_rams [instances_of $block fakeram7_256x34]
 set ram_width [expr {[[[lindex $data_rams 0] getMaster] getWidth] / double($micron)}]
 set ram_height [expr {[[[lindex $data_rams 0] getMaster] getHeight] / double($micron)}]
-set bank_bottoms [list 43.2 [expr {43.2 + $ram_height + 8.64}]]
+set strip_bottom [expr {$lane_bottom + $lane_height}]
+set bank_bottoms [list [expr {$strip_bottom - 1.08 - $ram_height}] [expr {$leg_top + 2.16}]]
 for {set bank 0} {$bank < 2} {incr bank} {
     set y [lindex $bank_bottoms $bank]
     set x [expr {$leg_right + 4.32}]

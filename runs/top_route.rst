@@ -260,3 +260,67 @@ A further global route with ``-resistance_aware`` also on the two incremental ro
 meant to keep repaired nets such as the broadcast configuration bit off M2 and M4, stopped in its
 first incremental route with ``GRT-0183`` (heap underflow during 3D maze routing, on net
 ``rd_data[482]``). The committed stage keeps the incremental routes as they are.
+
+Banks below and above the strip (f3edd32)
+-----------------------------------------
+
+All stages below were rebuilt from an empty ``build/`` on 373d6df's partition (``make lane-views``,
+8 threads; the partition's own stages gave the same figures as deaac4a, and its full sign-off run
+on 373d6df ended in SIGNOFF PASS with 27 checks).
+
+A placement of the top on 373d6df's floorplan, made in a copy of the tree with the partition's
+views taken from its global route (6 threads), was measured on a 10 um grid of cell area. Its
+densest tiles were the first pin channel of bank 0 (between macros 0 and 1, x 330 to 340 um,
+y 90 to 120 um) at 72% to 85% of their area, against the placer's target of 62%. That part of the
+channel held 300 BUFx16f and 39 BUFx12f bus repeaters, 358 AO22x1 and 89 OR4x1 beside the
+macros' M4 pins. The steering registers (``u_steer``, 549 registers, median y 107.3 um) and the
+word registers (``u_words``) lay across bank 0's upper half, where the read buses leave the strip
+over the partitions (y 112.3 to 133.9 um); the bank stood at 43.2 to 127.2 um, across that height.
+
+The floorplan of f3edd32 stands bank 0 below the strip's height and bank 1 above it, so that the
+buses arrive in the row between the banks. On it the same measure put the steering at y 99.5 to
+126.2 um and no tile over 73%.
+
+A placement at a target density of 0.50, in place of 0.62, was tried once on that floorplan in a
+copy of the tree: its timing-driven repair inserted 132,856 buffers in 36,811 nets, the wire length
+grew about a thousandfold and 10,075 cells had to be moved out of the notch. It was stopped, and
+the target stays at 0.62.
+
+The top on f3edd32 (``make top-grt``, 8 threads):
+
+- placement: core_clk setup +31.4 ps, hold +40.2 ps; cfg_clk +48.5 ps and +42.1 ps; 49,716 um2
+  (44%);
+- clock trees after their repair: short leg 541.7 ps, partitions 534.3 ps, cfg_clk 545.3 ps;
+  setup +20.4 ps, hold +10.2 ps, 2,497 hold buffers;
+- global route: overflow removed in 18 extra iterations (24 on 816a139), at 19.4% of the routing
+  resource against 24.0%::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1129416        306429           27.13%             0 /  0 /  0
+    M3             1439918        364559           25.32%             0 /  0 /  0
+    M4             1180739        240892           20.40%             0 /  0 /  0
+    M5             1381622        208144           15.07%             0 /  0 /  0
+    M6             1457626        321141           22.03%             0 /  0 /  0
+    M7             1612961        149481            9.27%             0 /  0 /  0
+    Total          8202282       1590646           19.39%             0 /  0 /  0
+
+- repair on the routes: 404 and 39 buffers for slew in the two rounds, 1,588 hold buffers; the
+  stage's report on global-route parasitics::
+
+    core_clk   setup wns     12.6 ps  tns        0.0 ps  failing 0
+    core_clk   hold  wns    -32.6 ps  tns     -206.2 ps  failing 34
+    cfg_clk    setup wns     13.3 ps  tns        0.0 ps  failing 0
+    cfg_clk    hold  wns      5.2 ps  tns        0.0 ps  failing 0
+
+The worst path through ``u_lane0/rd_data`` reads +21.3 ps (``rd_data[64]`` to
+``u_deskew.sync_now[0]``), so the fixed read path from lane 0 meets its cycle at global route. The
+worst core_clk hold path printed is a scan input inside the receive buffer (-17.4 ps at FF), where
+the launching register's clock arrives at 269.1 ps and the capturing one's at 361.6 ps. Repair's
+own last figure stays -75.4 ps at ``scan_out[2]``, the chain-output miss listed in the README.
+
+Detailed routing of f3edd32 (12 threads) stopped in its first iteration with ``DRT-0255``: no path
+to the M4 pins of macro 0 (``wd_in[75]``, ``wd_in[103]`` and eight more, all in bank 0). Bank 0's
+bottom, 27.24 um, is not on the M4 track pitch of 0.048 um, so every pin of that bank lay halfway
+between two tracks; the banks of 373d6df at 43.2 and 135.84 um were both on it. The bank bottoms
+are now rounded to that pitch (27.216 and 136.08 um), and the stages from the floorplan on were run
+again.

@@ -578,6 +578,30 @@ if {$level eq "ilkn_rx"} {
         }
     }
     judge [expr {[llength $side_rams] == 2 && $beside == 2}] "sideband macros" "$beside of [llength $side_rams] 256x34 macros in a bank's row"
+
+    # the macros' pins are horizontal M4 bars, which the router reaches only when each lies on an
+    # M4 track
+    set block [ord::get_db_block]
+    set m4 [[ord::get_db_tech] findLayer M4]
+    set grid [$block findTrackGrid $m4]
+    set tracks [dict create]
+    foreach y [$grid getGridY] {
+        dict set tracks $y 1
+    }
+    set off_track {}
+    set pins 0
+    foreach inst $srams {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+            incr pins
+            lassign [box_list [$iterm getBBox]] x0 y0 x1 y1
+            if {($y0 + $y1) % 2 != 0 || ![dict exists $tracks [expr {($y0 + $y1) / 2}]]} {
+                lappend off_track "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    judge [expr {$pins > 0 && [llength $off_track] == 0}] "macro pins on tracks" \
+        "[llength $off_track] of $pins SRAM signal pins off the M4 tracks[examples $off_track]"
 }
 
 # scan

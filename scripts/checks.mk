@@ -6,7 +6,8 @@ CHECK_TOP_ODB ?= build/ilkn_rx/4_place.odb
 DEMO = build/checks/demo
 
 .PHONY: check-floorplan-lane check-floorplan-top check-floorplan xcheck check-vt-lane check-vt-top check-vt \
-        check-floorplan-demo check-floorplan-demo-top check-floorplan-demo-chain xcheck-demo check-vt-demo checks-demo
+        check-floorplan-demo check-floorplan-demo-top check-floorplan-demo-track check-floorplan-demo-chain \
+        xcheck-demo check-vt-demo checks-demo
 
 # floorplan and scan targets
 check-floorplan-lane:
@@ -46,6 +47,13 @@ check-floorplan-demo-top:
 	scripts/expect_failure.sh "macro pairing" $(DEMO)/macro_flipped.log \
 	    env LEVEL=ilkn_rx ODB=$(DEMO)/ilkn_rx_macro_flipped.odb $(CHECK_OPENROAD) scripts/check_floorplan.tcl
 
+check-floorplan-demo-track:
+	mkdir -p $(DEMO)
+	GOOD_ODB=$(CHECK_TOP_ODB) BAD_ODB=$(DEMO)/ilkn_rx_macro_off_track.odb \
+	    $(CHECK_OPENROAD) -log $(DEMO)/macro_off_track_case.log tests/cases/floorplan_macro_off_track.tcl >/dev/null
+	scripts/expect_failure.sh "macro pins on tracks" $(DEMO)/macro_off_track.log \
+	    env LEVEL=ilkn_rx ODB=$(DEMO)/ilkn_rx_macro_off_track.odb $(CHECK_OPENROAD) scripts/check_floorplan.tcl
+
 check-floorplan-demo-chain:
 	mkdir -p $(DEMO)
 	GOOD_ODB=$(CHECK_TOP_ODB) BAD_ODB=$(DEMO)/ilkn_rx_chain_cut.odb \
@@ -63,4 +71,4 @@ check-vt-demo:
 	scripts/expect_failure.sh "slvt share" $(DEMO)/slvt.log \
 	    env LEVEL=ilkn_lane ODB=$(DEMO)/ilkn_lane_slvt.odb $(CHECK_OPENROAD) scripts/check_vt.tcl
 
-checks-demo: check-floorplan-demo check-floorplan-demo-top check-floorplan-demo-chain xcheck-demo check-vt-demo
+checks-demo: check-floorplan-demo check-floorplan-demo-top check-floorplan-demo-track check-floorplan-demo-chain xcheck-demo check-vt-demo

@@ -126,8 +126,13 @@ set data_rams [instances_of $block fakeram_256x128]
 set side_rams [instances_of $block fakeram7_256x34]
 set ram_width [expr {[[[lindex $data_rams 0] getMaster] getWidth] / double($micron)}]
 set ram_height [expr {[[[lindex $data_rams 0] getMaster] getHeight] / double($micron)}]
+# Each bottom lies on the M4 track pitch (0.048 um from the tracks' offset), since the macros' pins
+# are M4 bars that sit on tracks only then: with bank 0 at 27.24 um the detailed router found no
+# path to its pins (DRT-0255 on wd_in[75] of macro 0)
 set strip_bottom [expr {$lane_bottom + $lane_height}]
-set bank_bottoms [list [expr {$strip_bottom - 1.08 - $ram_height}] [expr {$leg_top + 2.16}]]
+set m4_pitch 0.048
+set bank_bottoms [list [expr {floor(($strip_bottom - 1.08 - $ram_height) / $m4_pitch) * $m4_pitch}] \
+    [expr {ceil(($leg_top + 2.16) / $m4_pitch - 1e-6) * $m4_pitch}]]
 for {set bank 0} {$bank < 2} {incr bank} {
     set y [lindex $bank_bottoms $bank]
     set x [expr {$leg_right + 4.32}]

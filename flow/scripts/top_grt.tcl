@@ -41,9 +41,12 @@ global_route -end_incremental -congestion_report_file build/ilkn_rx/6_grt_conges
 # a second round on the new routes: on 816a139 repair left the worst setup path at -121.8 ps on
 # its own estimate of the nets it had changed, and the routes that legalization and the
 # incremental route then gave them read -332.4 ps, with a 601 ps slew on one of them
+# hold is repaired again too: on f3edd32 the first round's hold repair ended at +5.0 ps, and after
+# the second round the stage read -32.6 ps over 34 endpoints
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 10 -verbose
+repair_timing -hold -hold_margin 5 -verbose
 global_connect
 global_route -start_incremental
 puts "cells moved out of the notch: [move_out_of_notch $block]"

@@ -49,6 +49,13 @@ ilkn_rx    649c8ae     Placement        +29.8 ps    0             +38.3 ps      
 ilkn_rx    649c8ae     Clock tree       +20.2 ps    0             +10.1 ps                     50,442 um2   top_route.rst
 ilkn_rx    649c8ae     Global route     -127.3 ps                              0                             top_route.rst (stopped)
 ilkn_rx    8458d8a     Global route     -256.3 ps   -9,286 ps     -46.4 ps    0                50,777 um2   top_route.rst
+ilkn_lane  373d6df     Routed           +11.1 ps    0             +15.1 ps    0         0      2,094 um2    top_route.rst
+ilkn_rx    f3edd32     Placement        +31.4 ps    0             +40.2 ps                     49,716 um2   top_route.rst
+ilkn_rx    f3edd32     Clock tree       +20.4 ps    0             +10.2 ps                                  top_route.rst
+ilkn_rx    f3edd32     Global route     +12.6 ps    0             -32.6 ps    0                50,476 um2   top_route.rst
+ilkn_rx    b6b539b     Placement        +30.1 ps    0             +40.4 ps                     49,714 um2   top_route.rst
+ilkn_rx    b6b539b     Clock tree       +20.7 ps    0             +10.0 ps                                  top_route.rst
+ilkn_rx    b6b539b     Global route     -183.5 ps   -4,282 ps     -7.6 ps     0                50,516 um2   top_route.rst
 =========  ==========  ===============  ==========  ============  ==========  ========  =====  ===========  ==========================
 
 The partition was placed once more on commit 15cad28 in a clean checkout, with the lanes' read

@@ -278,8 +278,8 @@ word registers (``u_words``) lay across bank 0's upper half, where the read buse
 over the partitions (y 112.3 to 133.9 um); the bank stood at 43.2 to 127.2 um, across that height.
 
 The floorplan of f3edd32 stands bank 0 below the strip's height and bank 1 above it, so that the
-buses arrive in the row between the banks. On it the same measure put the steering at y 99.5 to
-126.2 um and no tile over 73%.
+buses arrive in the row between the banks. On that floorplan, placed in the same copy of the tree with
+the same views, the measure put the steering at y 99.5 to 126.2 um and no tile over 73%.
 
 A placement at a target density of 0.50, in place of 0.62, was tried once on that floorplan in a
 copy of the tree: its timing-driven repair inserted 132,856 buffers in 36,811 nets, the wire length
@@ -324,3 +324,44 @@ bottom, 27.24 um, is not on the M4 track pitch of 0.048 um, so every pin of that
 between two tracks; the banks of 373d6df at 43.2 and 135.84 um were both on it. The bank bottoms
 are now rounded to that pitch (27.216 and 136.08 um), and the stages from the floorplan on were run
 again.
+
+Global route of b6b539b
+-----------------------
+
+The stages from the floorplan on, run again on the banks at 27.216 and 136.08 um, with hold repair
+in the global route's second round (``make top-grt``, 8 threads):
+
+- placement: core_clk setup +30.1 ps, hold +40.4 ps; cfg_clk +48.9 ps and +42.1 ps; 49,714 um2;
+  the floorplan check passes ``macro pins on tracks`` (0 of 2,284 pins off);
+- clock trees after their repair: short leg 541.8 ps, partitions 536.2 ps, cfg_clk 550.6 ps;
+  setup +20.7 ps, hold +10.0 ps, 2,471 hold buffers;
+- global route: overflow removed in 16 extra iterations, 19.5% of the resource; repair inserted
+  375 and 85 buffers for slew and 1,653 and 460 hold buffers in its two rounds. The stage's
+  report::
+
+    core_clk   setup wns   -183.5 ps  tns    -4281.8 ps  failing 77
+    core_clk   hold  wns     -7.6 ps  tns      -10.4 ps  failing 3
+    cfg_clk    setup wns     -1.5 ps  tns       -1.5 ps  failing 1
+    cfg_clk    hold  wns      5.1 ps  tns        0.0 ps  failing 0
+
+The worst path through ``u_lane0/rd_data`` reads +34.4 ps. The setup misses have two sources,
+counted by endpoint on the saved routes: 27 are the broadcast ``cfg_ber_threshold`` bits into the
+partitions, and the rest start at ``u_lane_map.active_mask`` or ``u_deskew.fail_mask``. The worst,
+``cfg_ber_threshold[4]`` through one INVx5 to all eight partitions, has 100.8 fF and a 2,113 ps
+slew at lane 0's pin; its guides hold 319 um of M2, 115 um of M4 and 90 um of M6. The saved
+routes have 47 slew and capacitance violations, which neither repair round saw: they come from the
+incremental route after the second round, which is not resistance-aware. On f3edd32 the same
+stage had none of these and met setup, so the fault is the stage's, not the floorplan's.
+
+A repair stage of its own on these routes was tried once and not kept. ``global_route
+-start_incremental`` reads a saved global route back in 2 s, and timing on it reproduced -183.5 ps,
+so the routes can be repaired in a session after the stage. Its first round inserted 19 buffers in
+16 nets and 23 hold buffers; its incremental route then stopped with ``GRT-0183`` (heap underflow
+during 3D maze routing) on ``net24444``, a net that repair had made, and did so again with the
+clock nets' non-default rules taken off. The remedies left are a long-wire bound in the repairs
+(``repair_design -max_wire_length``), so that no broadcast net relies on a good layer, or an ECO
+after detailed routing.
+
+Detailed routing of b6b539b was started on this global route (12 threads, at most 30
+iterations), so that the top gets a routed database, a GDS and a full sign-off run with these
+misses in it.

@@ -21,13 +21,15 @@ The routed partition (left, 33.8 x 108 um) and the top as placed (below).
 
 ## Status
 
-**Not signed off.** The partition is signed off: its full sign-off run on deaac4a ended in
-SIGNOFF PASS (26 checks). The top is placed on the final RTL with its clock trees, and its
-resistance-aware global route of 8458d8a ends without overflow and misses core_clk by 256.3 ps
-on its parasitics (the fixed read path from lane 0 by 60.7 ps). Its detailed routing was started
-on that database and had come down to 1,672 violations after ten iterations when this was
-written; the top has no routed database, GDS or sign-off run yet. Figures below name the commit
-and run that gave them. Figures that rest on the typical-only SRAM views are estimates.
+**Not signed off.** The partition is signed off: its full sign-off run on 373d6df ended in
+SIGNOFF PASS (27 checks), as on deaac4a. The top is placed on the final RTL with its clock trees
+and globally routed without overflow on b6b539b, where the SRAM banks stand below and above the
+strip over the partitions; its global route misses core_clk by 183.5 ps on its parasitics, in
+broadcast configuration nets that the last incremental route took onto M2 (the same stage met
+setup at +12.6 ps on f3edd32), and the fixed read path from lane 0 meets with +34.4 ps. Its
+detailed routing was running when this was written; the top has no routed database, GDS or
+sign-off run yet. Figures below name the commit and run that gave them. Figures that rest on the
+typical-only SRAM views are estimates.
 
 The RTL is frozen at 272d63e. From then on an RTL change needs a reason from a report, a review
 or a failing test, given in its commit.
@@ -40,8 +42,8 @@ or a failing test, given in its commit.
 | Bench | twelve runs pass (`signoff --only bench`, 23 of 23 items) |
 | Coverage | 100% of lines and branches at both levels by `scripts/coverage.sh` (55 lines of constant functions waived); signoff's own figures 98.2% and 99.4% lines |
 | Mutants | partition passes (28 of 30); top 29 of 30 |
-| Partition | routed without a violation, GDS, abstract LEF and one Liberty view per corner; SIGNOFF PASS, 26 checks (deaac4a, runs/lane_route.rst) |
-| Top | placed on the final RTL (core_clk +29.8 ps, cfg_clk +30.4 ps); clock trees built and balanced (short leg 539.9 ps, partitions 536.8 ps, cfg_clk 543.3 ps, setup +20.2 ps, hold +10.1 ps); resistance-aware global route without overflow, core_clk -256.3 ps, cfg_clk -106.1 ps, hold -46.4 ps (8458d8a, runs/top_route.rst); detailed routing not finished (1,672 violations after ten iterations), GDS and sign-off open |
+| Partition | routed without a violation, GDS, abstract LEF and one Liberty view per corner; SIGNOFF PASS, 27 checks (373d6df; 26 on deaac4a, runs/lane_route.rst) |
+| Top | placed on the final RTL (core_clk +30.1 ps, cfg_clk +48.9 ps); clock trees built and balanced (short leg 541.8 ps, partitions 536.2 ps, cfg_clk 550.6 ps, setup +20.7 ps, hold +10.0 ps); global route without overflow, core_clk -183.5 ps, cfg_clk -1.5 ps, hold -7.6 ps (b6b539b, runs/top_route.rst); detailed routing not finished, GDS and sign-off open |
 | Full sign-off of the top | not run |
 | CI | `bash .ci/run` passed from a clean clone of 8458d8a with an empty HOME and an empty `build/`, 15 of 15 steps in 2,115 s |
 
@@ -54,7 +56,7 @@ or a failing test, given in its commit.
 | Short packets at line rate | nothing lost | nothing lost, 0.952 beats a cycle | bench `short_packets` |
 | Setup slack at SS, 5% OCV, locked uncertainty | 0 at sign-off | partition routed: met, +10.0 ps (signoff slack on deaac4a; own report core_clk +11.1 ps, rx_clk +326.4 ps); top: see runs/top_route.rst | runs/lane_route.rst |
 | Hold slack, uncertainty 8 ps | 0 at every corner | partition: met at every corner, +0.9 ps at FF | signoff slack (deaac4a) |
-| Fixed read path, lane 0 to the steering register | one core_clk cycle | +192.0 ps at placement (816a139); -60.7 ps at the resistance-aware global route (8458d8a), -332.4 ps without (816a139) | runs/top_route.rst |
+| Fixed read path, lane 0 to the steering register | one core_clk cycle | +34.4 ps at global route (b6b539b), +21.3 ps on f3edd32; -60.7 ps on 8458d8a before the banks moved | runs/top_route.rst |
 | Gray bus datapath delay / bit-to-bit skew | 500 ps / 100 ps | max delay in the SDC, signoff constrained passes; skew 8.8, 15.6, 7.0 and 18.8 ps on the four buses (routed partition, 93d68de) | check-gray-skew-lane |
 | Clock skew per domain and level | 80 ps | partition routed: rx_clk 42.4 ps, core_clk 33.0 ps (93d68de); top: open | check-clocks-lane |
 | Insertion delay | rx_clk 350 ps, core_clk 595 ps, cfg_clk 420 ps | rx_clk 281.9 ps from the partition pin (93d68de); core_clk through the hierarchy 520 to 525 ps in the trial trees of the top (estimate, placement parasitics) | check-clocks-lane, runs/top_route.rst |
@@ -72,14 +74,17 @@ Known weaknesses, each listed in signoff/pending or runs/:
 
 - The partition's hold at FF passes sign-off by 0.9 ps, less than the few ps by which flat timing
   reads hold inside a partition worse than alone.
-- The top's global route is free of overflow only with a 21.6 um strip over the partitions. With
-  resistance-aware layers (8458d8a) it misses setup by 256.3 ps: the worst path is a broadcast
-  configuration bit from one INVx4 to all eight partitions (1,368 ps slew), which the incremental
-  route after repair took back onto M2 and M4, and the fixed read path from lane 0 misses by 60.7
-  ps in its last net into the 8:1 selection. A resistance-aware incremental route crashed
-  (GRT-0183). The top is at 45.3% against the plan's 52%.
-- The top's detailed routing is slow: ten iterations in about three hours, 1,672 violations left,
-  mostly end-of-line keep-out and shorts on M2 to M4 (runs/top_route.rst).
+- The top's global route is free of overflow only with a 21.6 um strip over the partitions. The
+  incremental routes after repair are not resistance-aware and can take a repaired net onto M2:
+  on b6b539b a broadcast configuration bit from one INVx5 to all eight partitions came back with
+  319 um of M2 and a 2,113 ps slew, and setup misses by 183.5 ps; 47 slew and capacitance
+  violations stand on the saved routes. A repair stage on those routes stopped with GRT-0183 in
+  its incremental route, as a resistance-aware incremental route had on 8458d8a
+  (runs/top_route.rst). The top is at 41.9% against the plan's 52%.
+- The top's detailed routing is slow: on the floorplan before b6b539b, ten iterations took about
+  three hours and left 1,672 violations, mostly end-of-line keep-out and shorts on M2 to M4.
+- The floorplan check now holds the SRAMs' pins on the M4 tracks, after a bank placed off the
+  pitch stopped the detailed router (DRT-0255) on f3edd32.
 - In func mode the chain outputs miss their 500 ps bound by up to 108.4 ps (lane 7's view gives
   484 ps from its rx_clk pin to `scan_out`, and the top's port buffer adds 124 ps). The locked
   limits allow no longer max delay, so the path must shorten. The global route of 816a139 was

@@ -362,6 +362,18 @@ clock nets' non-default rules taken off. The remedies left are a long-wire bound
 (``repair_design -max_wire_length``), so that no broadcast net relies on a good layer, or an ECO
 after detailed routing.
 
-Detailed routing of b6b539b was started on this global route (12 threads, at most 30
-iterations), so that the top gets a routed database, a GDS and a full sign-off run with these
-misses in it.
+Detailed routing of b6b539b
+---------------------------
+
+``make top-route`` with ``TOP_DROUTE_END_ITER=30`` (12 threads) took this global route at 01:14
+UTC. Pin access and track assignment took a few minutes; the first iteration ended at 01:54 with
+14,166 violations and the second at 02:03 with 11,730 (11,770 after the second iteration on
+8458d8a). The violation reports, binned on a 10 um grid, put the worst tiles in the row between
+the banks where the read buses leave the strip over the partitions, x 310 to 370 um and y 110 to
+130 um: 7,891 of the 14,166 in those twelve tiles, up to 1,357 in one, mostly end-of-line keep-out
+on M2 to M4 and shorts on M2. The banks moved the congestion out of the pin channels into that row, where
+the steering's 8:1 selection, the word registers and the buses' last repeaters now sit together.
+
+At about nine minutes an iteration the run could not have ended within the session, so it was
+stopped and started again with ``TOP_DROUTE_END_ITER=6``, so that the top gets a routed database,
+a GDS and a full sign-off run with the violations that remain.

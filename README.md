@@ -27,8 +27,10 @@ and globally routed without overflow on b6b539b, where the SRAM banks stand belo
 strip over the partitions; its global route misses core_clk by 183.5 ps on its parasitics, in
 broadcast configuration nets that the last incremental route took onto M2 (the same stage met
 setup at +12.6 ps on f3edd32), and the fixed read path from lane 0 meets with +34.4 ps. Its
-detailed routing was running when this was written; the top has no routed database, GDS or
-sign-off run yet. Figures below name the commit and run that gave them. Figures that rest on the
+detailed routing at full length (about nine minutes an iteration, 11,730 violations after two,
+crowded in the row between the banks where the buses arrive) could not end within the session, and
+a run limited to six iterations was running when this was written; the top has no routed
+database, GDS or sign-off run yet. Figures below name the commit and run that gave them. Figures that rest on the
 typical-only SRAM views are estimates.
 
 The RTL is frozen at 272d63e. From then on an RTL change needs a reason from a report, a review
@@ -45,7 +47,7 @@ or a failing test, given in its commit.
 | Partition | routed without a violation, GDS, abstract LEF and one Liberty view per corner; SIGNOFF PASS, 27 checks (373d6df; 26 on deaac4a, runs/lane_route.rst) |
 | Top | placed on the final RTL (core_clk +30.1 ps, cfg_clk +48.9 ps); clock trees built and balanced (short leg 541.8 ps, partitions 536.2 ps, cfg_clk 550.6 ps, setup +20.7 ps, hold +10.0 ps); global route without overflow, core_clk -183.5 ps, cfg_clk -1.5 ps, hold -7.6 ps (b6b539b, runs/top_route.rst); detailed routing not finished, GDS and sign-off open |
 | Full sign-off of the top | not run |
-| CI | `bash .ci/run` passed from a clean clone of 8458d8a with an empty HOME and an empty `build/`, 15 of 15 steps in 2,115 s |
+| CI | `bash .ci/run` passed from a clean clone of 8092458 with an empty HOME and an empty `build/`, 15 of 15 steps in 2,074 s |
 
 ## Targets and results
 

@@ -371,8 +371,12 @@ UTC. Pin access and track assignment took a few minutes; the first iteration end
 8458d8a). The violation reports, binned on a 10 um grid, put the worst tiles in the row between
 the banks where the read buses leave the strip over the partitions, x 310 to 370 um and y 110 to
 130 um: 7,891 of the 14,166 in those twelve tiles, up to 1,357 in one, mostly end-of-line keep-out
-on M2 to M4 and shorts on M2. The banks moved the congestion out of the pin channels into that row, where
-the steering's 8:1 selection, the word registers and the buses' last repeaters now sit together.
+on M2 to M4 and shorts on M2. The banks moved the congestion out of the pin channels into that row. On the
+global route's database that area (60 x 20 um) holds 1,800 AO22x1 and 477 OR4x1 of the steering's
+8:1 selection, 458 BUFx2 and 289 scan flops: small cells with four to five pins each, so the
+router's trouble there is pin density more than cell area: its 10 um tiles hold 32% to 56% of
+their area in cells, where the short leg's densest tiles hold 82%. Spreading those cells (placement padding on the selection's masters, or a
+lower density in that row) is the change this calls for; it has not been run.
 
 At about nine minutes an iteration the run could not have ended within the session, so it was
 stopped and started again with ``TOP_DROUTE_END_ITER=6``, so that the top gets a routed database,

@@ -381,3 +381,65 @@ lower density in that row) is the change this calls for; it has not been run.
 At about nine minutes an iteration the run could not have ended within the session, so it was
 stopped and started again with ``TOP_DROUTE_END_ITER=6``, so that the top gets a routed database,
 a GDS and a full sign-off run with the violations that remain.
+
+Detailed routing of b6b539b, six iterations
+-------------------------------------------
+
+The same global route, ``make top-route`` with ``TOP_DROUTE_END_ITER=6`` (12 threads), from
+02:09 UTC: pin access, track assignment and the first iteration took 37 minutes, the next five 3
+to 8 minutes each. Violations after each iteration::
+
+    iteration     0       1       2      3      4      5
+    violations  14,166  11,730  3,582  2,614  1,997  1,483
+
+The routed database keeps 1,483 violations (255 end-of-line keep-out and 241 shorts on M2, 197
+and 162 keep-out on M4 and M3, 106 shorts on M3, 48 and 33 cut spacing on V3 and V4), 1,180 of
+them in the row where the buses arrive (x 310 to 370 um, y 110 to 130 um). ``check_antennas``
+found no violation; the kit has no antenna rules. After 6 iterations the top has fewer violations
+than the floorplan before it had after 11 (1,672).
+
+The final stage (fill, netlist, extraction, own report at SS on the extracted SPEF, 8 threads)::
+
+    core_clk   setup wns    -85.5 ps  tns    -3403.9 ps  failing 70
+    core_clk   hold  wns    -22.5 ps  tns      -27.4 ps  failing 2
+    cfg_clk    setup wns    -60.7 ps  tns     -491.8 ps  failing 18
+    cfg_clk    hold  wns     21.6 ps  tns        0.0 ps  failing 0
+
+The worst path through ``u_lane0/rd_data`` reads -77.3 ps (``rd_data[0]`` to
+``u_deskew.sync_now[0]``): the partitions' core_clk pins now see 348.9 to 357.1 ps of insertion,
+against about 256 ps on the global route's estimate, and the capturing register 455.6 ps.
+
+Own checks on the routed top (``make metrics``, ``make scan-shift-top``):
+
+- flat timing across the levels at SS: core_clk setup -175.6 ps at
+  ``u_lane0/u_status.cfg_captured[5]`` (a broadcast configuration bit, whose 2 ns slew the flat
+  netlist carries into the partition), hold -22.4 ps, cfg_clk setup -60.6 ps; at FF: core_clk hold
+  -52.5 ps at a scan input (``status_crc32_errors[72]``), cfg_clk hold +5.2 ps;
+- clocks: top core_clk insertion 599.6 ps (at most 595) and skew 105.5 ps (at most 80), cfg_clk
+  256.6 ps and 7.7 ps, cfg_clk to core_clk balance 111.5 ps, partitions 581.6 ps through the
+  hierarchy, hierarchy insertion 602.3 ps and skew 108.2 ps (at most 595 and 100);
+- Gray buses: 32 found, every one within 100 ps in every placement of the partition;
+- scan shift of the final netlists: chains 0 to 4 shift whole; the top's own chains 5, 6 and 7
+  trace whole (2,485 to 2,486 flops) but the simulated pattern never comes out. The cause has not
+  been found.
+
+Sign-off run of b6b539b
+-----------------------
+
+``signoff run signoff/ilkn_rx.toml`` (8 jobs) on the routed top, started at 03:29 UTC. Checks that
+had ended when this was written::
+
+    PASS  lock, size, design, bench, coverage, exceptions, constrained, sdc
+    PASS  antenna, placement, grid, parasitics, macros, power, ir, corners (each failed only on
+          its pending row, which nothing failed under any more; the rows are removed)
+    OPEN  structure    two constant AXI response bits (now listed) and ten unread inputs
+    OPEN  crossings    58 crossings unlisted; the drafts are now listed in signoff/ilkn_rx.toml
+    OPEN  electrical   579 pins over the slew limit at SS, one over the capacitance limit
+    OPEN  slack        core_clk setup -85.5 ps at SS, hold -52.6 ps at FF, shift hold -155.4 ps
+    OPEN  clocks       port skew 56.0 ps against 47.1, clock slew 76.7 ps against 60 at TT
+    OPEN  equiv, rtl   156 registers on other clocks (the trunk ahead of the clock mux)
+    OPEN  lvs          108 shorts, from the router's
+    OPEN  routing      1,483 router violations
+    OPEN  gatesim      the final netlist fails every run in its first cycle
+
+drc, mutants and record had not ended.

@@ -58,3 +58,31 @@ reason = "scan flops are swapped in and the chains stitched after placement"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "scan lockup latches, one wherever a chain passes from one clock tree to another, each holding the chain's data for half a cycle"
+
+# crossings at the top; those inside the partition are listed in its own configuration
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_resets.u_cfg_sync.stage1", "u_resets.u_cfg_sync.stage2", "u_resets.u_core_sync.stage1", "u_resets.u_core_sync.stage2"]
+reason = "the chip's asynchronous core reset asserts the core_clk and cfg_clk reset synchronizers and is released through them"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rx_rst_n"]
+to = ["u_lane*.rx_rst_n"]
+reason = "each lane's asynchronous reset goes straight to its partition's pin, where the partition's two reset synchronizers take it; the partition's own configuration lists that crossing"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["scan_in", "scan_lockup_u_lane*_*", "u_lane*.scan_out"]
+to = ["u_lane0.scan_in", "u_lane*.scan_in", "scan_lockup_u_lane*_*"]
+reason = "joins of the partitions' scan chains through their lockup latches; a partition reads scan_in only while scan_en is 1, which func mode holds at 0, so no functional data crosses"
+
+# structure
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "every AXI4-Lite response is OKAY (2'b00) or SLVERR (2'b10), so the low bit is always 0"

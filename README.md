@@ -15,23 +15,23 @@ placed eight times, and the top `ilkn_rx` with ten SRAM macros.
 
 ![ilkn_lane routed](runs/ilkn_lane_route.png)
 
-The routed partition (left, 33.8 x 108 um) and the top as placed (below).
+The routed partition (left, 33.8 x 108 um) and the routed top of b6b539b (below).
 
-![ilkn_rx placed](runs/ilkn_rx_place.png)
+![ilkn_rx routed](runs/ilkn_rx_route.png)
 
 ## Status
 
 **Not signed off.** The partition is signed off: its full sign-off run on 373d6df ended in
-SIGNOFF PASS (27 checks), as on deaac4a. The top is placed on the final RTL with its clock trees
-and globally routed without overflow on b6b539b, where the SRAM banks stand below and above the
-strip over the partitions; its global route misses core_clk by 183.5 ps on its parasitics, in
-broadcast configuration nets that the last incremental route took onto M2 (the same stage met
-setup at +12.6 ps on f3edd32), and the fixed read path from lane 0 meets with +34.4 ps. Its
-detailed routing at full length (about nine minutes an iteration, 11,730 violations after two,
-crowded in the row between the banks where the buses arrive) could not end within the session, and
-a run limited to six iterations was running when this was written; the top has no routed
-database, GDS or sign-off run yet. Figures below name the commit and run that gave them. Figures that rest on the
-typical-only SRAM views are estimates.
+SIGNOFF PASS (27 checks), as on deaac4a. The top is routed for the first time, on b6b539b, where
+the SRAM banks stand below and above the strip over the partitions: its detailed routing was
+limited to six iterations and keeps 1,483 violations, crowded in the row where the read buses
+arrive. It has a GDS and a full sign-off run (runs/top_route.rst). Timing on the extracted routes
+misses core_clk by 85.5 ps at SS, in broadcast configuration nets that the last incremental global
+route took onto M2, and hold by 52.6 ps at FF. The run also found that the core_clk trunk to the
+partitions and the strip's registers is rooted at the core_clk port, ahead of the clock mux that
+selects scan_clk in test: equivalence and the scan shift of the top's last three chains fail on
+it. Figures below name the commit and run that gave them. Figures that rest on the typical-only
+SRAM views are estimates.
 
 The RTL is frozen at 272d63e. From then on an RTL change needs a reason from a report, a review
 or a failing test, given in its commit.
@@ -45,8 +45,8 @@ or a failing test, given in its commit.
 | Coverage | 100% of lines and branches at both levels by `scripts/coverage.sh` (55 lines of constant functions waived); signoff's own figures 98.2% and 99.4% lines |
 | Mutants | partition passes (28 of 30); top 29 of 30 |
 | Partition | routed without a violation, GDS, abstract LEF and one Liberty view per corner; SIGNOFF PASS, 27 checks (373d6df; 26 on deaac4a, runs/lane_route.rst) |
-| Top | placed on the final RTL (core_clk +30.1 ps, cfg_clk +48.9 ps); clock trees built and balanced (short leg 541.8 ps, partitions 536.2 ps, cfg_clk 550.6 ps, setup +20.7 ps, hold +10.0 ps); global route without overflow, core_clk -183.5 ps, cfg_clk -1.5 ps, hold -7.6 ps (b6b539b, runs/top_route.rst); detailed routing not finished, GDS and sign-off open |
-| Full sign-off of the top | not run |
+| Top | placed on the final RTL (core_clk +30.1 ps, cfg_clk +48.9 ps); clock trees built (short leg 541.8 ps, partitions 536.2 ps, cfg_clk 550.6 ps); global route without overflow; detailed route of six iterations with 1,483 violations; GDS; on the extracted routes core_clk -85.5 ps, cfg_clk -60.7 ps, hold -22.5 ps at SS (b6b539b, runs/top_route.rst) |
+| Full sign-off of the top | run once on b6b539b: open items in signoff/pending (runs/top_route.rst) |
 | CI | `bash .ci/run` passed from a clean clone of 8092458 with an empty HOME and an empty `build/`, 15 of 15 steps in 2,074 s |
 
 ## Targets and results
@@ -58,10 +58,10 @@ or a failing test, given in its commit.
 | Short packets at line rate | nothing lost | nothing lost, 0.952 beats a cycle | bench `short_packets` |
 | Setup slack at SS, 5% OCV, locked uncertainty | 0 at sign-off | partition routed: met, +10.0 ps (signoff slack on deaac4a; own report core_clk +11.1 ps, rx_clk +326.4 ps); top: see runs/top_route.rst | runs/lane_route.rst |
 | Hold slack, uncertainty 8 ps | 0 at every corner | partition: met at every corner, +0.9 ps at FF | signoff slack (deaac4a) |
-| Fixed read path, lane 0 to the steering register | one core_clk cycle | +34.4 ps at global route (b6b539b), +21.3 ps on f3edd32; -60.7 ps on 8458d8a before the banks moved | runs/top_route.rst |
+| Fixed read path, lane 0 to the steering register | one core_clk cycle | routed b6b539b: the worst path through lane 0's read port -77.3 ps (to the deskew's sync register), +34.4 ps at its global route | runs/top_route.rst |
 | Gray bus datapath delay / bit-to-bit skew | 500 ps / 100 ps | max delay in the SDC, signoff constrained passes; skew 8.8, 15.6, 7.0 and 18.8 ps on the four buses (routed partition, 93d68de) | check-gray-skew-lane |
-| Clock skew per domain and level | 80 ps | partition routed: rx_clk 42.4 ps, core_clk 33.0 ps (93d68de); top: open | check-clocks-lane |
-| Insertion delay | rx_clk 350 ps, core_clk 595 ps, cfg_clk 420 ps | rx_clk 281.9 ps from the partition pin (93d68de); core_clk through the hierarchy 520 to 525 ps in the trial trees of the top (estimate, placement parasitics) | check-clocks-lane, runs/top_route.rst |
+| Clock skew per domain and level | 80 ps | partition routed: rx_clk 41.8 ps, core_clk 33.6 ps; top routed: core_clk 105.5 ps, cfg_clk 7.7 ps, through the hierarchy 108.2 ps against 100 (b6b539b) | make metrics |
+| Insertion delay | rx_clk 350 ps, core_clk 595 ps, cfg_clk 420 ps | rx_clk 281.4 ps from the partition pin; core_clk 599.6 ps at the top's registers and 602.3 ps through the hierarchy; cfg_clk 256.6 ps from its divider (routed b6b539b) | make metrics |
 | Port budgets | SerDes 435/40 ps, output bus 425 ps, ready 470 ps, transmitter 330 ps, AXI 850 ps | in the SDC through at_mean_arrival; sdc check passes at both levels | signoff sdc |
 | Utilization | partition 57%, top 52% | partition 58% placed, 64% routed (deaac4a); top: see runs/top_route.rst | runs/runs.rst |
 | Channels between partitions | at most 12 um | 4.32 um | check_floorplan |
@@ -85,6 +85,14 @@ Known weaknesses, each listed in signoff/pending or runs/:
   (runs/top_route.rst). The top is at 41.9% against the plan's 52%.
 - The top's detailed routing is slow: on the floorplan before b6b539b, ten iterations took about
   three hours and left 1,672 violations, mostly end-of-line keep-out and shorts on M2 to M4.
+- The core_clk trunk that top_cts.tcl builds to the partitions and the strip's registers is
+  rooted at the core_clk port, ahead of the clock mux that selects scan_clk in test. In shift
+  mode those registers therefore take core_clk: equivalence reports 156 registers with other
+  clocks, and the top's chains 5 to 7 do not shift in simulation. The trunk must hang on the
+  mux's output, with the balancing pads moved accordingly; this has not been run.
+- Gate-level simulation of the top's final netlist fails every bench run in its first cycle
+  (outputs from the registers' random start at 0.9 ns) while the synthesized netlist passes; the
+  cause has not been found.
 - The floorplan check now holds the SRAMs' pins on the M4 tracks, after a bank placed off the
   pitch stopped the detailed router (DRT-0255) on f3edd32.
 - In func mode the chain outputs miss their 500 ps bound by up to 108.4 ps (lane 7's view gives

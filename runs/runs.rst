@@ -56,6 +56,7 @@ ilkn_rx    f3edd32     Global route     +12.6 ps    0             -32.6 ps    0 
 ilkn_rx    b6b539b     Placement        +30.1 ps    0             +40.4 ps                     49,714 um2   top_route.rst
 ilkn_rx    b6b539b     Clock tree       +20.7 ps    0             +10.0 ps                                  top_route.rst
 ilkn_rx    b6b539b     Global route     -183.5 ps   -4,282 ps     -7.6 ps     0                50,516 um2   top_route.rst
+ilkn_rx    b6b539b     Routed           -85.5 ps    -3,404 ps     -22.5 ps    0         1,483  50,516 um2   top_route.rst
 =========  ==========  ===============  ==========  ============  ==========  ========  =====  ===========  ==========================
 
 The partition was placed once more on commit 15cad28 in a clean checkout, with the lanes' read

@@ -442,4 +442,25 @@ had ended when this was written::
     OPEN  routing      1,483 router violations
     OPEN  gatesim      the final netlist fails every run in its first cycle
 
-drc, mutants and record had not ended.
+The run ended at 04:11 UTC in SIGNOFF FAIL, with 10 checks passed: the eight checks above and
+``levels`` failed only on their pending rows, now removed. ``mutants`` passed; ``drc`` is open on
+116 markers in seven judged rules (M4, M5, V3, V4 and V5 spacing, M4 bends), those it names at
+x 314 to 358 um and y 115 to 123 um, in the row where the buses arrive, on the 245 of 1,222 windows
+the deck ran; ``record`` has no row for the top yet.
+
+Trunk on the clock mux
+----------------------
+
+The equivalence and scan-shift misses have one cause. ``top_cts.tcl`` built the core_clk trunk to
+the partitions and the 156 strip registers from the core_clk port's net, ahead of the mux that
+selects scan_clk in test, so in shift mode they took core_clk. The stage now roots the trunk at
+the mux's output, beside the register tree; an early register tree is padded at its root on that
+net, and an early trunk at its head. On the same placement (4 threads): the first estimate read
+short leg 555.3 ps and partitions 600.1 ps, one pad on the register tree's root brought them to
+558.7 and 550.9 ps, and after repair the stage read short leg 555.0 ps, partitions 551.3 ps,
+cfg_clk 557.6 ps, setup +20.4 ps, hold +10.0 ps, 2,470 hold buffers. The insertion is some 14 ps
+longer than before, which the routed top's 599.6 ps against 595 cannot spare.
+
+``make scan-shift-top`` on the clock-tree database: the stage of b6b539b fails chains 5, 6 and 7
+(the pattern never comes out), and the new one shifts all eight chains whole (7,704 cycles). The
+global route, detailed route and sign-off have not been run on the new trees.

@@ -194,7 +194,10 @@ set strip_y [expr {[[[lindex $lanes 0] getBBox] yMax] / double($micron) + 1.08}]
 set middle [expr {([lindex $pin_x 0] + [lindex $pin_x 7]) / 2.0}]
 set port_x [expr {[[[$block findBTerm core_clk] getBBox] xMin] / double($micron)}]
 set span [expr {$port_x - 2.0 - $middle}]
-set net [trunk_buffer $block clk_trunk_root [expr {$port_x - 2.0}] $strip_y $port_net]
+# the trunk hangs on the clock mux's output like the register tree, so that shift mode clocks the
+# partitions and the strip's registers with scan_clk too; rooted at the port (b6b539b), it left them
+# on core_clk in shift mode, and equivalence found 156 registers on another clock
+set net [trunk_buffer $block clk_trunk_root [expr {$port_x - 2.0}] $strip_y $core_tree]
 set net [trunk_buffer $block clk_trunk_repeat_0 [expr {$port_x - 2.0 - $span / 3.0}] $strip_y $net]
 set net [trunk_buffer $block clk_trunk_repeat_1 [expr {$port_x - 2.0 - 2.0 * $span / 3.0}] $strip_y $net]
 set level_nets [list [trunk_buffer $block clk_trunk_middle $middle $strip_y $net]]
@@ -254,9 +257,7 @@ foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
 }
 set lane_clock_pins [lmap lane {0 1 2 3 4 5 6 7} {get_pins u_lane$lane/core_clk}]
 
-set mux_pin [lindex [lmap iterm [$core_mux getITerms] {
-    expr {[$iterm getNet] eq $port_net ? $iterm : [continue]}}] 0]
-set trunk_pin [[$block findInst clk_trunk_root] findITerm A]
+set trunk_head [[$block findInst clk_trunk_root] findITerm A]
 detailed_placement -max_displacement {2000 600}
 set pads 0
 while {$pads < 16} {
@@ -265,11 +266,25 @@ while {$pads < 16} {
     set lane_arrival [expr {[mean_arrival $lane_clock_pins] + $lane_latency}]
     puts [format "short leg %.1f ps, partitions %.1f ps" $top_arrival $lane_arrival]
     if {abs($top_arrival - $lane_arrival) <= 15.0} break
-    set late [expr {$top_arrival < $lane_arrival ? $mux_pin : $trunk_pin}]
-    set location [[$late getInst] getLocation]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[$late getNet] getName] \
-        -load_pins [list [get_pins [[$late getInst] getName]/[[$late getMTerm] getName]]] \
+    # an early register tree is padded at its root, with the divider, on the mux's output net; an
+    # early trunk at its head on that net, which the new pad then becomes
+    if {$top_arrival < $lane_arrival} {
+        set late [lmap iterm [$core_tree getITerms] {
+            expr {[$iterm isInputSignal] && $iterm ne $trunk_head ? $iterm : [continue]}}]
+    } else {
+        set late [list $trunk_head]
+    }
+    set location [$core_mux getLocation]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$core_tree getName] \
+        -load_pins [lmap iterm $late {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
         -location [lmap value $location {expr {$value / double($micron)}}] -buffer_name clk_pad_$pads
+    if {$top_arrival >= $lane_arrival} {
+        foreach iterm [[$trunk_head getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set trunk_head [[$iterm getInst] findITerm A]
+            }
+        }
+    }
     detailed_placement -max_displacement {2000 600}
     incr pads
 }

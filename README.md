@@ -25,12 +25,14 @@ The routed partition (left, 33.8 x 108 um) and the routed top of b6b539b (below)
 SIGNOFF PASS (27 checks), as on deaac4a. The top is routed for the first time, on b6b539b, where
 the SRAM banks stand below and above the strip over the partitions: its detailed routing was
 limited to six iterations and keeps 1,483 violations, crowded in the row where the read buses
-arrive. It has a GDS and a full sign-off run (runs/top_route.rst). Timing on the extracted routes
+arrive. It has a GDS and a full sign-off run, which ended in SIGNOFF FAIL on rows that no longer
+failed (now removed) with the rest open (runs/top_route.rst). Timing on the extracted routes
 misses core_clk by 85.5 ps at SS, in broadcast configuration nets that the last incremental global
 route took onto M2, and hold by 52.6 ps at FF. The run also found that the core_clk trunk to the
 partitions and the strip's registers is rooted at the core_clk port, ahead of the clock mux that
 selects scan_clk in test: equivalence and the scan shift of the top's last three chains fail on
-it. Figures below name the commit and run that gave them. Figures that rest on the typical-only
+it. The clock stage now roots the trunk at the mux, and all eight chains shift on its database;
+the stages after it have not been run on the new trees. Figures below name the commit and run that gave them. Figures that rest on the typical-only
 SRAM views are estimates.
 
 The RTL is frozen at 272d63e. From then on an RTL change needs a reason from a report, a review
@@ -46,7 +48,7 @@ or a failing test, given in its commit.
 | Mutants | partition passes (28 of 30); top 29 of 30 |
 | Partition | routed without a violation, GDS, abstract LEF and one Liberty view per corner; SIGNOFF PASS, 27 checks (373d6df; 26 on deaac4a, runs/lane_route.rst) |
 | Top | placed on the final RTL (core_clk +30.1 ps, cfg_clk +48.9 ps); clock trees built (short leg 541.8 ps, partitions 536.2 ps, cfg_clk 550.6 ps); global route without overflow; detailed route of six iterations with 1,483 violations; GDS; on the extracted routes core_clk -85.5 ps, cfg_clk -60.7 ps, hold -22.5 ps at SS (b6b539b, runs/top_route.rst) |
-| Full sign-off of the top | run once on b6b539b: open items in signoff/pending (runs/top_route.rst) |
+| Full sign-off of the top | run once on b6b539b: SIGNOFF FAIL on pending rows that nothing failed under any more (removed); 10 checks pass, the rest are open in signoff/pending (runs/top_route.rst) |
 | CI | `bash .ci/run` passed from a clean clone of 8092458 with an empty HOME and an empty `build/`, 15 of 15 steps in 2,074 s |
 
 ## Targets and results
@@ -88,8 +90,9 @@ Known weaknesses, each listed in signoff/pending or runs/:
 - The core_clk trunk that top_cts.tcl builds to the partitions and the strip's registers is
   rooted at the core_clk port, ahead of the clock mux that selects scan_clk in test. In shift
   mode those registers therefore take core_clk: equivalence reports 156 registers with other
-  clocks, and the top's chains 5 to 7 do not shift in simulation. The trunk must hang on the
-  mux's output, with the balancing pads moved accordingly; this has not been run.
+  clocks, and the top's chains 5 to 7 do not shift in simulation. The clock stage now hangs
+  the trunk on the mux's output (all eight chains then shift on its database, and insertion grows
+  by about 14 ps); routing and sign-off have not been run on it.
 - Gate-level simulation of the top's final netlist fails every bench run in its first cycle
   (outputs from the registers' random start at 0.9 ns) while the synthesized netlist passes; the
   cause has not been found.

@@ -448,6 +448,12 @@ The run ended at 04:11 UTC in SIGNOFF FAIL, with 10 checks passed: the eight che
 x 314 to 358 um and y 115 to 123 um, in the row where the buses arrive, on the 245 of 1,222 windows
 the deck ran; ``record`` has no row for the top yet.
 
+The top's crossings (the core reset into its synchronizers, each lane's reset to its partition,
+the chain joins) and the AXI bits that are constant or unread, by the interface's rules, are now
+listed in signoff/ilkn_rx.toml. ``signoff run --only structure,crossings`` on the same routed top
+then passed both (7 of 7 and 5 of 5 items); the lane resets and the chain joins are listed as
+``other``, which the command takes on their reasons without verifying them.
+
 Trunk on the clock mux
 ----------------------
 

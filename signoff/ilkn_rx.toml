@@ -86,3 +86,8 @@ reason = "joins of the partitions' scan chains through their lockup latches; a p
 what = "constant_output"
 names = ["axi_bresp[0]", "axi_rresp[0]"]
 reason = "every AXI4-Lite response is OKAY (2'b00) or SLVERR (2'b10), so the low bit is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
+reason = "address bits 1:0 are ignored, and no writable register has a field above bit 25 (the total watermark at [25:16]); reserved bits ignore writes"

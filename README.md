@@ -32,8 +32,10 @@ route took onto M2, and hold by 52.6 ps at FF. The run also found that the core_
 partitions and the strip's registers is rooted at the core_clk port, ahead of the clock mux that
 selects scan_clk in test: equivalence and the scan shift of the top's last three chains fail on
 it. The clock stage now roots the trunk at the mux, and all eight chains shift on its database;
-the stages after it have not been run on the new trees. Figures below name the commit and run that gave them. Figures that rest on the typical-only
-SRAM views are estimates.
+the stages after it have not been run on the new trees. The top's crossings and its constant
+and unread AXI bits are listed, and those two checks pass on the routed top. Figures below name
+the commit and run that gave them. Figures that rest on the typical-only SRAM views are
+estimates.
 
 The RTL is frozen at 272d63e. From then on an RTL change needs a reason from a report, a review
 or a failing test, given in its commit.
@@ -49,7 +51,7 @@ or a failing test, given in its commit.
 | Partition | routed without a violation, GDS, abstract LEF and one Liberty view per corner; SIGNOFF PASS, 27 checks (373d6df; 26 on deaac4a, runs/lane_route.rst) |
 | Top | placed on the final RTL (core_clk +30.1 ps, cfg_clk +48.9 ps); clock trees built (short leg 541.8 ps, partitions 536.2 ps, cfg_clk 550.6 ps); global route without overflow; detailed route of six iterations with 1,483 violations; GDS; on the extracted routes core_clk -85.5 ps, cfg_clk -60.7 ps, hold -22.5 ps at SS (b6b539b, runs/top_route.rst) |
 | Full sign-off of the top | run once on b6b539b: SIGNOFF FAIL on pending rows that nothing failed under any more (removed); 10 checks pass, the rest are open in signoff/pending (runs/top_route.rst) |
-| CI | `bash .ci/run` passed from a clean clone of 8092458 with an empty HOME and an empty `build/`, 15 of 15 steps in 2,074 s |
+| CI | `bash .ci/run` passed from a clean clone of 04dfba6 with an empty HOME and an empty `build/`, 15 of 15 steps in 1,893 s |
 
 ## Targets and results
 

@@ -159,6 +159,10 @@ foreach inst [$block getInsts] {
         lappend leaves $output
     }
 }
+# each SRAM gets a buffer of its own beside its clock pin, driven from the net that drives that leaf,
+# so that it sees the leaves' depth; hung on the leaf itself (6b05431), its pin came 82 ps after the
+# earliest register, by the leaf's longer wire and heavier load
+set ram_index 0
 foreach pin $ram_pins {
     set box [$pin getBBox]
     set best ""
@@ -170,8 +174,22 @@ foreach pin $ram_pins {
             set best_distance $distance
         }
     }
-    $pin connect [$best getNet]
+    set ram_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] clk_ram_$ram_index]
+    set macro_box [[$pin getInst] getBBox]
+    if {[$box xMin] < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+        $ram_buffer setLocation [expr {[$macro_box xMin] - round(3.0 * $micron)}] [$box yMin]
+    } else {
+        $ram_buffer setLocation [expr {[$macro_box xMax] + round(1.0 * $micron)}] [$box yMin]
+    }
+    $ram_buffer setPlacementStatus PLACED
+    [$ram_buffer findITerm A] connect [[[$best getInst] findITerm A] getNet]
+    set ram_net [odb::dbNet_create $block clk_ram_${ram_index}_clk]
+    $ram_net setSigType CLOCK
+    [$ram_buffer findITerm Y] connect $ram_net
+    $pin connect $ram_net
+    incr ram_index
 }
+detailed_placement -max_displacement {2000 600}
 puts "SRAM clock pins on [llength $leaves] leaf buffers"
 
 # core_clk trunk to the partitions
@@ -195,33 +213,46 @@ set strip_y [expr {[[[lindex $lanes 0] getBBox] yMax] / double($micron) + 1.08}]
 set middle [expr {([lindex $pin_x 0] + [lindex $pin_x 7]) / 2.0}]
 set port_x [expr {[[[$block findBTerm core_clk] getBBox] xMin] / double($micron)}]
 set span [expr {$port_x - 2.0 - $middle}]
-# the trunk hangs on the clock mux's output like the register tree, so that shift mode clocks the
-# partitions and the strip's registers with scan_clk too; rooted at the port (b6b539b), it left them
-# on core_clk in shift mode, and equivalence found 156 registers on another clock
-set net [trunk_buffer $block clk_trunk_root [expr {$port_x - 2.0}] $strip_y $core_tree]
-set net [trunk_buffer $block clk_trunk_repeat_0 [expr {$port_x - 2.0 - $span / 3.0}] $strip_y $net]
-set net [trunk_buffer $block clk_trunk_repeat_1 [expr {$port_x - 2.0 - 2.0 * $span / 3.0}] $strip_y $net]
-set level_nets [list [trunk_buffer $block clk_trunk_middle $middle $strip_y $net]]
-set level_x [list $middle]
-set pins_per_branch 8
-foreach level {1 2} {
-    set pins_per_branch [expr {$pins_per_branch / 2}]
-    set next_nets {}
-    set next_x {}
-    for {set branch 0} {$branch < 2 ** $level} {incr branch} {
-        set first [expr {$branch * $pins_per_branch}]
-        set last [expr {$first + $pins_per_branch - 1}]
-        set x [expr {([lindex $pin_x $first] + [lindex $pin_x $last]) / 2.0}]
-        lappend next_nets [trunk_buffer $block clk_trunk_${level}_$branch $x $strip_y \
-            [lindex $level_nets [expr {$branch / 2}]]]
-        lappend next_x $x
+# repeaters at most about 60 um apart: at the default width, the 105 um segments of b6b539b read 66
+# to 120 ps of slew at SS, and twice the width (6b05431) is barred by the kit's rules (an even
+# multiple of the minimum width, W.3, and its bends, AUX.3)
+set repeaters [expr {int(ceil($span / 60.0)) - 1}]
+proc build_trunk {block prefix input_net y} {
+    global port_x span middle pin_x repeaters
+    set net [trunk_buffer $block ${prefix}_root [expr {$port_x - 2.0}] $y $input_net]
+    for {set k 0} {$k < $repeaters} {incr k} {
+        set net [trunk_buffer $block ${prefix}_repeat_$k \
+            [expr {$port_x - 2.0 - ($k + 1) * $span / ($repeaters + 1.0)}] $y $net]
     }
-    set level_nets $next_nets
-    set level_x $next_x
+    set level_nets [list [trunk_buffer $block ${prefix}_middle $middle $y $net]]
+    set pins_per_branch 8
+    foreach level {1 2} {
+        set pins_per_branch [expr {$pins_per_branch / 2}]
+        set next_nets {}
+        set next_x {}
+        for {set branch 0} {$branch < 2 ** $level} {incr branch} {
+            set first [expr {$branch * $pins_per_branch}]
+            set last [expr {$first + $pins_per_branch - 1}]
+            set x [expr {([lindex $pin_x $first] + [lindex $pin_x $last]) / 2.0}]
+            lappend next_nets [trunk_buffer $block ${prefix}_${level}_$branch $x $y \
+                [lindex $level_nets [expr {$branch / 2}]]]
+            lappend next_x $x
+        }
+        set level_nets $next_nets
+    }
+    return [list $level_nets $next_x]
 }
+# two trunks along the strip, as the RTL clocks them: the partitions' from the port, since each
+# partition selects scan_clk inside, and the strip registers' from the clock mux's output, like the
+# register tree, so that shift mode gives them scan_clk. One trunk for both on the mux's output
+# (6b05431) gave the partitions a clock that the RTL does not, and equivalence failed at their eight
+# core_clk pins; one on the port (b6b539b) left the strip on core_clk in shift mode
+lassign [build_trunk $block clk_trunk $port_net $strip_y] level_nets level_x
 foreach pin $lane_pins lane {0 1 2 3 4 5 6 7} {
     $pin connect [lindex $level_nets [expr {$lane / 2}]]
 }
+lassign [build_trunk $block clk_strip_trunk $core_tree [expr {$strip_y + 4.32}]] strip_nets strip_x
+puts "trunk repeaters between the port and the middle: $repeaters, on each of two trunks"
 
 # each rx_clk buffered once in the strip under its partition
 estimate_parasitics -placement
@@ -267,16 +298,18 @@ while {$pads < 16} {
     set lane_arrival [expr {[mean_arrival $lane_clock_pins] + $lane_latency}]
     puts [format "short leg %.1f ps, partitions %.1f ps" $top_arrival $lane_arrival]
     if {abs($top_arrival - $lane_arrival) <= 15.0} break
-    # an early register tree is padded at its root, with the divider, on the mux's output net; an
-    # early trunk at its head on that net, which the new pad then becomes
+    # an early register tree is padded at its root, with the divider and the strip's trunk, on the
+    # mux's output net; an early partition trunk at its head on the port's net, which the new pad
+    # then becomes
     if {$top_arrival < $lane_arrival} {
-        set late [lmap iterm [$core_tree getITerms] {
-            expr {[$iterm isInputSignal] && $iterm ne $trunk_head ? $iterm : [continue]}}]
+        set late [lmap iterm [$core_tree getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        set pad_net $core_tree
     } else {
         set late [list $trunk_head]
+        set pad_net [$trunk_head getNet]
     }
     set location [$core_mux getLocation]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$core_tree getName] \
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$pad_net getName] \
         -load_pins [lmap iterm $late {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
         -location [lmap value $location {expr {$value / double($micron)}}] -buffer_name clk_pad_$pads
     if {$top_arrival >= $lane_arrival} {
@@ -294,32 +327,41 @@ puts "balancing buffers: $pads"
 # strip registers on the trunk
 # each group takes a leaf buffer on the trunk branch nearest to it, whose input is delayed by buffers
 # until the group's mean arrival is within 15 ps of the short leg's
-set groups [lrepeat [llength $level_nets] {}]
+# each group takes leaf buffers of at most 20 registers, in order along the strip: one leaf for
+# a group of 39 (6b05431) read 68.5 ps of clock slew at TT against 60
+set groups [lrepeat [llength $strip_nets] {}]
 foreach iterm $strip_pins {
     lassign [[$iterm getInst] getLocation] x y
     set nearest 0
-    foreach branch_x $level_x index [lsearch -all $level_x *] {
-        if {abs($x / double($micron) - $branch_x) < abs($x / double($micron) - [lindex $level_x $nearest])} {
+    foreach branch_x $strip_x index [lsearch -all $strip_x *] {
+        if {abs($x / double($micron) - $branch_x) < abs($x / double($micron) - [lindex $strip_x $nearest])} {
             set nearest $index
         }
     }
     lset groups $nearest [concat [lindex $groups $nearest] [list $iterm]]
 }
 set strip_leaves {}
-foreach group $groups branch_net $level_nets index [lsearch -all $level_x *] {
+foreach group $groups branch_net $strip_nets index [lsearch -all $strip_x *] {
     if {[llength $group] == 0} continue
-    set x 0.0
-    foreach iterm $group {
-        set x [expr {$x + [lindex [[$iterm getInst] getLocation] 0]}]
+    set placed [lsort -integer -index 0 [lmap iterm $group {list [lindex [[$iterm getInst] getLocation] 0] $iterm}]]
+    set chunks [expr {int(ceil([llength $placed] / 20.0))}]
+    set size [expr {int(ceil([llength $placed] / double($chunks)))}]
+    for {set chunk 0} {$chunk < $chunks} {incr chunk} {
+        set members [lrange $placed [expr {$chunk * $size}] [expr {($chunk + 1) * $size - 1}]]
+        set x 0.0
+        foreach member $members {
+            set x [expr {$x + [lindex $member 0]}]
+        }
+        set x [expr {$x / [llength $members] / double($micron)}]
+        set leaf_net [trunk_buffer $block clk_strip_${index}_$chunk $x [expr {$strip_y + 2.16}] $branch_net]
+        foreach member $members {
+            [lindex $member 1] connect $leaf_net
+        }
+        lappend strip_leaves [list [[$block findInst clk_strip_${index}_$chunk] findITerm A] \
+            [lmap member $members {get_pins [[[lindex $member 1] getInst] getName]/CLK}]]
     }
-    set x [expr {$x / [llength $group] / double($micron)}]
-    set leaf_net [trunk_buffer $block clk_strip_$index $x [expr {$strip_y + 2.16}] $branch_net]
-    foreach iterm $group {
-        $iterm connect $leaf_net
-    }
-    lappend strip_leaves [list [[$block findInst clk_strip_$index] findITerm A] \
-        [lmap iterm $group {get_pins [[$iterm getInst] getName]/CLK}]]
 }
+puts "strip leaves: [llength $strip_leaves]"
 detailed_placement -max_displacement {2000 600}
 set strip_pads 0
 for {set round 0} {$round < 16} {incr round} {
@@ -348,8 +390,9 @@ for {set round 0} {$round < 16} {incr round} {
 puts "strip balancing buffers: $strip_pads"
 
 # cfg_clk against core_clk
-# the divider's clock pin is delayed by buffers until the cfg tree's mean arrival is within 15 ps of
-# the short leg's, so that paths between the two need no hold padding
+# the divider's clock pin is delayed by buffers until the cfg tree's mean arrival is within 5 ps of
+# the short leg's, so that paths between the two need no hold padding; with 15 ps (6b05431), the
+# configuration fields into the deskew missed hold at FF by 16.1 ps
 set cfg_pins [all_registers -clock [get_clocks cfg_clk] -clock_pins]
 set divider_pin [$divider findITerm CLK]
 set cfg_pads 0
@@ -358,7 +401,7 @@ while {$cfg_pads < 16} {
     set top_arrival [mean_arrival $top_pins]
     set cfg_arrival [mean_arrival $cfg_pins]
     puts [format "short leg %.1f ps, cfg_clk %.1f ps" $top_arrival $cfg_arrival]
-    if {$cfg_arrival >= $top_arrival - 15.0} break
+    if {$cfg_arrival >= $top_arrival - 5.0} break
     set location [$divider getLocation]
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[$divider_pin getNet] getName] \
         -load_pins [list [get_pins [$divider getName]/CLK]] \
@@ -368,30 +411,57 @@ while {$cfg_pads < 16} {
 }
 puts "cfg_clk balancing buffers: $cfg_pads"
 
+# cfg_clk against core_clk in shift mode
+# test_mode gives both muxes scan_clk from one gate, so the cfg tree then misses the register tree's
+# root and the divider that it follows in function mode, and came 300 ps ahead of the short leg
+# (6b05431: shift hold -170.9 ps on the configuration fields into the deskew, -186.7 ps at the
+# axi_wready output); the cfg mux's scan input is delayed by buffers until the cfg tree's mean
+# arrival is within 15 ps of the short leg's. In function mode that input is held at 0
+set cfg_test_pin ""
+foreach iterm [$cfg_mux getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other getInst] eq $core_mux} {
+            set cfg_test_pin $iterm
+        }
+    }
+}
+if {$cfg_test_pin eq ""} {
+    error "no input of the cfg mux [$cfg_mux getName] shares a net with the core mux"
+}
+create_clock -name scan_clk -period 10000.0 [get_ports scan_clk]
+set_propagated_clock [get_clocks scan_clk]
+set_case_analysis 1 [get_ports test_mode]
+set scan_pads 0
+while {$scan_pads < 24} {
+    estimate_parasitics -placement
+    set top_arrival [mean_arrival $top_pins]
+    set cfg_arrival [mean_arrival $cfg_pins]
+    puts [format "shift mode: short leg %.1f ps, cfg tree %.1f ps" $top_arrival $cfg_arrival]
+    if {$cfg_arrival >= $top_arrival - 15.0} break
+    set location [$cfg_mux getLocation]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[$cfg_test_pin getNet] getName] \
+        -load_pins [list [get_pins [$cfg_mux getName]/[[$cfg_test_pin getMTerm] getName]]] \
+        -location [lmap value $location {expr {$value / double($micron)}}] -buffer_name clk_pad_scan_cfg_$scan_pads
+    detailed_placement -max_displacement {2000 600}
+    incr scan_pads
+}
+puts "shift mode cfg balancing buffers: $scan_pads"
+if {$scan_pads == 24} {
+    error "the cfg tree is still early in shift mode after 24 buffers"
+}
+delete_clock [get_clocks scan_clk]
+set_case_analysis 0 [get_ports test_mode]
+
 # the trunk and its pads stay as placed through repair
 foreach inst [$block getInsts] {
     if {[string match clk_trunk* [$inst getName]] || [string match clk_pad* [$inst getName]]
-            || [string match clk_rx_* [$inst getName]] || [string match clk_strip* [$inst getName]]} {
+            || [string match clk_rx_* [$inst getName]] || [string match clk_strip* [$inst getName]]
+            || [string match clk_ram_* [$inst getName]]} {
         $inst setPlacementStatus FIRM
         set_dont_touch [get_cells [$inst getName]]
     }
 }
-
-# the trunk's wires at twice the width and spacing
-# routed at the default width (b6b539b), its 105 um segments read 66 to 120 ps of slew at SS on the
-# extracted parasitics, the worst where the router took 50 um of a segment down to M4, and the
-# partitions' pins 352 ps of insertion against 312 on the placement estimate
-create_ndr -name clk_trunk_2w2s -width {M4 0.048 M5 0.048 M6 0.064 M7 0.064} \
-    -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
-set trunk_rule [$block findNonDefaultRule clk_trunk_2w2s]
-set trunk_nets 0
-foreach inst [$block getInsts] {
-    if {[string match clk_trunk* [$inst getName]]} {
-        [[$inst findITerm Y] getNet] setNonDefaultRule $trunk_rule
-        incr trunk_nets
-    }
-}
-puts "trunk nets at twice the width and spacing: $trunk_nets"
 
 # repair against the built trees, scan_en free as at the partition
 read_sdc constraints/ilkn_rx.func.sdc

@@ -1,4 +1,5 @@
 # ECO on the routed top by threshold-voltage swaps alone
+# slew misses take a faster flavour on their nets' drivers first
 # the kit's three flavours of a cell share one footprint and pin shapes, so a swap needs no new
 # placement or routing; setup misses at SS take the next faster flavour on their paths, hold misses at
 # FF the next slower one, and each swap is kept only where the other side of the same pin keeps its
@@ -121,8 +122,61 @@ proc swap_pass {side corner step guard_side guard} {
     return [list $failing $made]
 }
 
+# slew: the driver of each net with a pin over its slew limit takes the next faster flavour,
+# up to two steps, where its output keeps the hold margin
+proc slew_pins {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return [lsort -unique $pins]
+}
+proc slew_pass {guard} {
+    global block flavours swaps
+    set drivers {}
+    set pins [slew_pins]
+    foreach pin $pins {
+        set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+        if {$net eq ""} continue
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+            lappend drivers [list [get_full_name [get_cells -of_objects $driver]] [get_full_name $driver]]
+        }
+    }
+    set made 0
+    foreach entry [lsort -unique $drivers] {
+        lassign $entry name pin_name
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        set kind [flavour_of $inst]
+        if {$kind eq ""} continue
+        lassign $kind base flavour
+        set index [expr {[lsearch $flavours $flavour] + 1}]
+        if {$index >= [llength $flavours]} continue
+        set old [[$inst getMaster] getName]
+        replace_cell $name $base[lindex $flavours $index]
+        if {[worst_slack [get_pins $pin_name] min] < $guard} {
+            replace_cell $name $old
+        } else {
+            lappend swaps [list $name $old $base[lindex $flavours $index]]
+            incr made
+        }
+    }
+    return [list [llength $pins] $made]
+}
+
 eco_summary before
 set swaps {}
+for {set pass 0} {$pass < 2} {incr pass} {
+    lassign [slew_pass $keep_hold] over made
+    puts "slew pass $pass: $over pins over their slew limit, $made drivers faster"
+    if {$made == 0} break
+}
+puts "pins over their slew limit after the slew passes: [llength [slew_pins]]"
 for {set pass 0} {$pass < 4} {incr pass} {
     lassign [swap_pass max slow 1 min $keep_hold] failing made
     puts "setup pass $pass: $failing failing endpoints, $made cells faster"
@@ -134,6 +188,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
     if {$made == 0} break
 }
 eco_summary after
+puts "pins over their slew limit at the end: [llength [slew_pins]]"
 
 set handle [open $eco_log w]
 puts $handle "# threshold-voltage swaps of the ECO (top_eco.tcl): instance, master before, master after"

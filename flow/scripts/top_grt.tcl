@@ -15,16 +15,6 @@ set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 puts "padded selection masters: [pad_selection_cells]"
 
-# the trunk's non-default rule is taken off for global routing and its repair, and put back ahead
-# of detailed routing: with it, the first repair on the routes stopped in the router's heap
-# (GRT-0183, on a net that repair made) on the trees of this stage's first run
-set trunk_nets [lmap inst [$block getInsts] {
-    expr {[string match clk_trunk* [$inst getName]] ? [[$inst findITerm Y] getNet] : [continue]}}]
-foreach net $trunk_nets {
-    $net setNonDefaultRule NULL
-}
-puts "trunk nets without their rule for global routing: [llength $trunk_nets]"
-
 # global route
 # M6 and M7 over the partitions carry the read buses in tracks that the plan fills to about 70%,
 # so less of them is held back for pin access than on the layers below

@@ -9,19 +9,6 @@ read_sdc constraints/ilkn_rx.func.sdc
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_layers_from_config ilkn_rx
 
-# the trunk's wires at twice the width and spacing, the rule that the clock stage gave them and
-# global routing left off
-set block [ord::get_db_block]
-set trunk_rule [$block findNonDefaultRule clk_trunk_2w2s]
-set trunk_nets 0
-foreach inst [$block getInsts] {
-    if {[string match clk_trunk* [$inst getName]]} {
-        [[$inst findITerm Y] getNet] setNonDefaultRule $trunk_rule
-        incr trunk_nets
-    }
-}
-puts "trunk nets at twice the width and spacing: $trunk_nets"
-
 # detailed routing
 # the kit's technology has no antenna rules, so no diodes are planned; the check below reports on it
 # the iteration limit is the stock 64 unless make passes TOP_DROUTE_END_ITER, and a report is written

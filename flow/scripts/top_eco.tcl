@@ -1,5 +1,6 @@
 # ECO on the routed top by threshold-voltage swaps alone
-# slew misses take a faster flavour on their nets' drivers first
+# slew misses take a faster flavour on their nets' drivers first, and the strip's clock leaves
+# whose registers miss hold from the partitions a faster one on their pad chains last
 # the kit's three flavours of a cell share one footprint and pin shapes, so a swap needs no new
 # placement or routing; setup misses at SS take the next faster flavour on their paths, hold misses at
 # FF the next slower one, and each swap is kept only where the other side of the same pin keeps its
@@ -185,6 +186,112 @@ for {set pass 0} {$pass < 4} {incr pass} {
 for {set pass 0} {$pass < 4} {incr pass} {
     lassign [swap_pass min fast -1 max $keep_setup] failing made
     puts "hold pass $pass: $failing failing endpoints, $made cells slower"
+    if {$made == 0} break
+}
+# strip clocks: the strip's registers capture the partitions' outputs, whose paths have no cell at
+# the top to slow; where they miss hold at FF, the pad chain and leaf buffer that clock their leaf
+# take the next faster flavour, so that the leaf clocks earlier. A leaf's swaps are kept only where
+# setup into its registers at SS keeps its margin and hold from its registers within core_clk at FF
+# keeps its margin or does not get worse (the paths from them into cfg_clk are read with the slow
+# latency up to the divider at FF in this two-corner session, so they are left to sign-off)
+proc driver_inst {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return "NULL"
+}
+# the clock stage holds the trunk's cells by dont_touch against repair, which also bars a swap
+proc swap_held {inst master} {
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster $master
+    $inst setDoNotTouch $held
+}
+proc strip_chain {leaf} {
+    set chain [list $leaf]
+    set inst $leaf
+    while {1} {
+        set driver [driver_inst [[$inst findITerm A] getNet]]
+        if {$driver eq "NULL" || ![string match clk_pad_strip_* [$driver getName]]} break
+        lappend chain $driver
+        set inst $driver
+    }
+    return $chain
+}
+proc strip_hold_pass {} {
+    global block flavours swaps keep_setup keep_hold
+    set leaves [dict create]
+    foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 2000 \
+            -endpoint_path_count 1 -slack_max 0 -path_group core_clk] {
+        set endpoint [get_property $path endpoint]
+        set cell [get_cells -quiet -of_objects $endpoint]
+        if {$cell eq ""} continue
+        set clock_iterm [[sta::sta_to_db_inst $cell] findITerm CLK]
+        if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} continue
+        set leaf [driver_inst [$clock_iterm getNet]]
+        if {$leaf eq "NULL" || ![regexp {^clk_strip_[0-9_]+$} [$leaf getName]]} continue
+        dict set leaves [$leaf getName] 1
+    }
+    set made 0
+    foreach name [dict keys $leaves] {
+        set leaf [$block findInst $name]
+        # the leaf's pins through its net's name, which has no escaped characters, unlike the registers'
+        set clock_pins [get_pins -of_objects [get_nets [[[$leaf findITerm Y] getNet] getName]] \
+            -filter "direction==input"]
+        set data_pins {}
+        foreach pin $clock_pins {
+            foreach other [get_pins -of_objects [get_cells -of_objects $pin]] {
+                if {[get_property $other lib_pin_name] eq "D"} {
+                    lappend data_pins $other
+                }
+            }
+        }
+        if {[llength $clock_pins] == 0} continue
+        set into_before [worst_slack $data_pins min]
+        set from_before [find_timing_paths -from $clock_pins -path_delay min -corner fast \
+            -path_group core_clk -group_path_count 1]
+        set from_before [expr {[llength $from_before] ? [get_property [lindex $from_before 0] slack] : 1e9}]
+        set changed {}
+        foreach inst [strip_chain $leaf] {
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(.+_ASAP7_75t_)(R|L|SL)$} $master -> base flavour]} continue
+            set index [expr {[lsearch $flavours $flavour] + 1}]
+            if {$index >= [llength $flavours]} continue
+            set faster [[ord::get_db] findMaster $base[lindex $flavours $index]]
+            if {$faster eq "NULL"} continue
+            swap_held $inst $faster
+            lappend changed [list $inst $master [$faster getName]]
+        }
+        if {[llength $changed] == 0} continue
+        set setup_after [worst_slack $data_pins max]
+        set into_after [worst_slack $data_pins min]
+        set from_after [find_timing_paths -from $clock_pins -path_delay min -corner fast \
+            -path_group core_clk -group_path_count 1]
+        set from_after [expr {[llength $from_after] ? [get_property [lindex $from_after 0] slack] : 1e9}]
+        if {$setup_after < $keep_setup || ($from_after < $keep_hold && $from_after < $from_before)} {
+            foreach entry $changed {
+                lassign $entry inst old new
+                swap_held $inst [[ord::get_db] findMaster $old]
+            }
+            puts [format "strip leaf %s: not kept (hold into it %.1f to %.1f ps, setup into it %.1f ps, hold from it %.1f ps)" \
+                $name $into_before $into_after $setup_after $from_after]
+        } else {
+            foreach entry $changed {
+                lassign $entry inst old new
+                lappend swaps [list [$inst getName] $old $new]
+                incr made
+            }
+            puts [format "strip leaf %s: %d clock cells faster (hold into it %.1f to %.1f ps, setup into it %.1f ps, hold from it %.1f ps)" \
+                $name [llength $changed] $into_before $into_after $setup_after $from_after]
+        }
+    }
+    return [list [dict size $leaves] $made]
+}
+for {set pass 0} {$pass < 2} {incr pass} {
+    lassign [strip_hold_pass] leaves made
+    puts "strip clock pass $pass: $leaves leaves with hold misses at FF, $made clock cells faster"
     if {$made == 0} break
 }
 eco_summary after

@@ -1684,6 +1684,13 @@ module ilkn_rx_tb;
   logic [2:0] peer_lane_seen_ack = 3'd0;
   int peer_req_rises = 0;
   bit peer_req_last = 1'b0;
+  int reset_edges = 0;
+  bit reset_applied = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n === 1'b0 && reset_edges < 4) reset_edges++;
+    if (reset_edges >= 4) reset_applied <= 1'b1;
+  end
 
   always @(negedge core_clk) begin
     if (tx_peer_map_req === 1'b1 && !peer_req_last) peer_req_rises++;
@@ -1696,8 +1703,10 @@ module ilkn_rx_tb;
       peer_ack_seen <= 1'b1;
       peer_lane_seen_ack <= tx_peer_map_lane;
     end
-    // these outputs clear on the first clock edge of the reset, which comes after time zero
-    if ($time > 0) begin
+    // these outputs take their reset values on edge 4 of the first core reset, where the reset
+    // tree of depth three applies it (specification, Resets: core reset); before that they hold
+    // whatever their flops started with, which a netlist started at random values shows
+    if (reset_applied) begin
       if (tx_peer_map_req === 1'b1 && tx_peer_map_ack === 1'b1) fail("tx_peer_map_req and tx_peer_map_ack both high");
       if (tx_map_req === 1'b1 && tx_map_ack === 1'b1) fail("tx_map_req and tx_map_ack both high");
     end

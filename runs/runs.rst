@@ -61,6 +61,9 @@ ilkn_rx    6b05431     Placement        +30.7 ps    0             +40.4 ps      
 ilkn_rx    6b05431     Clock tree       +20.6 ps    0             +10.1 ps                     50,299 um2   top_route.rst
 ilkn_rx    6b05431     Global route     -60.3 ps    -615 ps       +2.5 ps     0                50,541 um2   top_route.rst
 ilkn_rx    6b05431     Routed, ECO      +1.1 ps     0             +10.6 ps    0         159    50,541 um2   top_route.rst
+ilkn_rx    880ff31     Clock tree       +21.6 ps    0             +10.2 ps                     50,309 um2   top_route.rst
+ilkn_rx    880ff31     Global route     -25.5 ps    -442 ps       -17.4 ps    0                50,544 um2   top_route.rst
+ilkn_rx    5729768     Routed, ECO      +0.5 ps     0             +6.7 ps     0         1      50,544 um2   top_route.rst
 =========  ==========  ===============  ==========  ============  ==========  ========  =====  ===========  ==========================
 
 The partition was placed once more on commit 15cad28 in a clean checkout, with the lanes' read

@@ -604,3 +604,142 @@ corners, sdc, constrained), every open item on a pending row:
 A slew pass for the ECO (a faster flavour on the drivers of nets with a pin over the limit) was
 tried on these routes after the run and brought the pins over the limit from 558 to 426 in the
 ECO's own two-corner session; it is not in the flow, and the run above is without it.
+Two trunks, the cfg tree in shift mode and the SRAMs' clock buffers (880ff31)
+-----------------------------------------------------------------------------
+
+The clock stage and the stages after it, run again on the placement of 6b05431 (the placement's
+inputs did not change) with these changes, each aimed at an item of the sign-off run above
+(8 threads, detailed routing 12):
+
+- two trunks along the strip, as the RTL clocks them: the partitions' eight pins on a trunk from
+  the core_clk port, since each partition selects scan_clk inside, and the strip's registers on a
+  second trunk from the clock mux's output (equiv and rtl);
+- the trunks at the default width, with repeaters at most about 60 um apart (five between the
+  port and the middle on each), in place of the rule at twice the width (drc W.3 and AUX.3, the
+  router's 93 Rect Only);
+- the strip's registers on leaves of at most 20, ten leaves for the 156 registers, in place of one
+  leaf for each of the four groups (clock slew 68.5 ps at TT on 39 pins);
+- each SRAM on a buffer of its own beside its clock pin, fed from the net that feeds the nearest
+  leaf (top insertion 613.1 ps and skew 82.1 ps at an SRAM pin, and the cfg_clk to core_clk
+  balance of 114.6 ps, all at that pin);
+- the cfg tree balanced to within 5 ps below the short leg in place of 15 (FF hold -16.1 ps from
+  the configuration fields into the deskew);
+- in shift mode, the cfg mux's scan input delayed by buffers until the cfg tree's mean arrival is
+  within 15 ps of the short leg's: test_mode gives both muxes scan_clk from one gate, and the cfg
+  tree, which in function mode follows the register tree's root and the divider, came about 290
+  ps ahead (shift hold -170.9 ps, and -186.7 ps at ``axi_wready``);
+- the ECO's slew pass, and a strip clock pass (below).
+
+Results:
+
+- clock trees: one balancing buffer on the partitions' trunk, 50 on the strip's ten leaves, 2 on
+  the divider and 11 on the cfg mux's scan input; after repair short leg 552.5 ps, partitions
+  567.3 ps, cfg_clk 561.9 ps (placement estimates); setup +21.6 ps, hold +10.2 ps; 2,462 hold
+  buffers;
+- global route: overflow removed in 17 extra iterations, 19.7% of the resource; repair inserted
+  408 and 111 buffers for slew and 23 and 442 hold buffers in its two rounds. The stage's report
+  (both corners in one session) reads core_clk -25.5 ps (36 endpoints, ``u_lane_map.active_mask[1]``
+  into ``u_lane_map.protocol_error`` worst), hold -17.4 ps (69 endpoints, lane 7's
+  ``lane_crc32_errors[0]`` into a strip register), cfg_clk -17.3 ps; the chain outputs read
+  -75.4 ps ahead of the second round.
+
+Detailed routing, with ``TOP_DROUTE_END_ITER=24`` (12 threads, 15:55 to 17:56 UTC)::
+
+    iteration       0       1       2      3      4      5     6     7     8     9    10    11
+    violations  36,790  12,183  10,950  2,971  1,650  1,229   929   706   531   463   267   163
+
+    iteration      12     13     14     15     16     17    18    19    20    21    22    23
+    violations    138    101     37     19     19     19     4     3     3     1     1     1
+
+Two hours, against three hours and 12 minutes for 21 iterations on 6b05431, and one violation
+left at the cap where 159 were left there: a metal spacing on M3 between ``_25662_`` and VSS at
+x 336.2 um, y 117.7 um, in the crossbar's row. Without the wide-wire rule the trunk routed clean,
+and the crossbar's row, whose cells did not change, cleared from iteration 14 on.
+
+A rerouting stage for the last violation (the net's wires destroyed on the routed database, then
+``detailed_route`` at 8 threads in the guides it keeps) was tried outside the flow: its first
+iteration made 62 new violations and then stopped at 15 minutes with ``DRT-1231`` on a scan
+enable pin that it had not touched (``u_buffer.g_chunk[2].data[4][40]$_DFF_P_/SE``). It is not
+in the flow.
+
+ECO and final stage
+~~~~~~~~~~~~~~~~~~~
+
+``top_eco.tcl`` on the extracted routes (both corners in one session)::
+
+    before  SS core_clk setup  -132.8 ps (90)   SS cfg_clk setup  -175.4 ps (32)
+            FF core_clk hold    -35.4 ps (142)  FF cfg_clk hold      +3.3 ps
+    after   SS core_clk setup    +0.5 ps        SS cfg_clk setup    -23.3 ps (6)
+            FF core_clk hold    -33.7 ps (118)  FF cfg_clk hold      +3.3 ps
+
+The slew pass made 104 drivers faster and left 455 pins of 639 over the limit; the setup passes
+695 cells faster and the hold passes 51 slower; the strip clock pass found two leaves with hold
+misses at FF (``clk_strip_2_0`` and ``clk_strip_3_2``) and kept neither, since hold from their
+registers within core_clk then read +0.7 and -0.7 ps. 850 swaps in all (441 to LVT, 360 to
+SLVT, 49 to RVT), no routing change. The cfg_clk setup figures of this session read the
+divided clock's latency of both corners mixed; the final stage, at SS alone, reads +116.8 ps.
+
+The final stage (own report at SS alone on the extracted SPEF)::
+
+    core_clk   setup wns      0.5 ps  tns        0.0 ps  failing 0
+    core_clk   hold  wns      6.7 ps  tns        0.0 ps  failing 0
+    cfg_clk    setup wns    116.8 ps  tns        0.0 ps  failing 0
+    cfg_clk    hold  wns     20.1 ps  tns        0.0 ps  failing 0
+
+The report's worst paths are the three chain outputs from lane 7, in the path-delay group of their
+500 ps bound: ``scan_out[2]`` -64.2 ps, of which lane 7's view gives 489.9 ps into the 26.4 fF of
+the wire to the port's buffer, and the buffer 73.5 ps. The ports stand on the right edge at y 10
+to 40 um, about 150 um from lane 7's pins; placed beside those pins, the buffer and most of the
+wire would go.
+
+Own checks and sign-off run of 5729768
+--------------------------------------
+
+Own checks on the routed top (``make -k check-clocks check-gray-skew check-flat-timing
+scan-shift-top``):
+
+- clocks: the SRAM pins are no longer the outliers, and cfg_clk is within 8.0 ps of itself; but
+  the strip's registers now come latest: core_clk top insertion 616.0 ps (at most 595) and skew
+  86.6 ps (at most 80), both at ``status_crc32_errors[85]``, and cfg_clk to core_clk 110.0 ps (at
+  most 80) at the same register; the partitions 603.5 ps from the port (540.4 on 6b05431: the
+  trunk from the port, with five repeaters and one balancing buffer, routed some 36 ps slower than
+  its placement estimate of 567 ps), 623.9 ps to the latest register through the hierarchy (at
+  most 595), with a skew of 94.5 ps (at most 100);
+- flat timing across the levels: SS core_clk setup -5.6 ps at ``u_deskew.sync_now[0]`` (the
+  fixed read path from lane 0), hold +5.1 ps, cfg_clk +116.8 ps; FF core_clk hold -28.9 ps at
+  ``u_deskew.half_length[2]``, cfg_clk hold +4.4 ps;
+- Gray buses: every one within 18.2 ps in every placement of the partition;
+- scan shift of the final netlists: all eight top chains shift whole (7,704 cycles).
+
+The configuration fields into the deskew (``u_csr.cfg_mf_len`` into ``u_deskew.half_length``)
+still miss hold at FF. Repair at global route runs with both corners in one session, where
+cfg_clk takes the slow corner's latency up to its divider at FF too, so that the launch from the
+cfg registers reads late and these paths read as met; sign-off, one corner at a time, sees them.
+Their hold repair needs a session with the fast corner alone.
+
+A first sign-off run on these results (18:35 to 18:56 UTC, stopped before drc and mutants to take
+in the bench change below) gave equiv, rtl, lvs and clocks passing for the first time on the top,
+and a gate-level failure: all twelve runs of the final netlist failed from one start value
+(``seed3``), with ``tx_peer_map_req`` and ``tx_peer_map_ack`` both high at the falling edges at
+0.9, 1.9 and 2.8 ns. The bench checked those outputs from time zero on, while the specification
+(Resets, core reset) gives them their reset values on edge 4 of the reset, where the reset tree
+of depth three applies it; before that they hold what their flops started with. The check now
+starts at that edge; it stays as strict from there on.
+
+``signoff run signoff/ilkn_rx.toml`` (8 jobs) on the same results with the bench's check moved,
+18:57 to 19:45 UTC: SIGNOFF FAIL, 25 checks passed. The one failed check is drc, and only for its
+pending row: the deck found nothing on the 245 of 1,222 windows it ran (258 rules; the GDS holds
+every wire, via and pin of the database), so the row was stale and has been removed; with it
+gone the run would have ended OPEN. Passed among the 25: equiv and rtl (every register, clock,
+reset and macro input proved equal), lvs, clocks (clock slew within 60 ps at TT, port skew),
+gatesim (24 of 24 runs, the final netlist from every start value), mutants, structure,
+crossings, power, ir, macros, corners, sdc, constrained. Open, each on a pending row:
+
+- routing: the router's one M3 spacing between ``_25662_`` and VSS;
+- slack: func setup at SS fails only on three chain outputs (``scan_out[2]`` -64.2 ps); hold at
+  FF -28.9 ps over 108 endpoints in func and -39.5 ps over 130 in shift (``u_csr.cfg_mf_len``
+  into ``u_deskew.half_length``); shift output hold at FF -21.2 ps at ``axi_wready`` (4 outputs);
+  hold at TT -3.0 ps at three scan inputs in the deskew (``check_mask_t1[4]/SI``);
+- electrical: 455 pins over the slew limit at SS (worst 755 ps at an AO22 input of the
+  selection), one over the capacitance limit (28.2 fF against 23.04);
+- record: no row yet, since items are still open.

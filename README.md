@@ -15,24 +15,27 @@ placed eight times, and the top `ilkn_rx` with ten SRAM macros.
 
 ![ilkn_lane routed](runs/ilkn_lane_route.png)
 
-The routed partition (left, 33.8 x 108 um) and the routed top of 6b05431 (below).
+The routed partition (left, 33.8 x 108 um) and the routed top of 5729768 (below).
 
 ![ilkn_rx routed](runs/ilkn_rx_route.png)
 
 ## Status
 
 **Not signed off.** The partition is signed off: its full sign-off run on 373d6df ended in
-SIGNOFF PASS (27 checks), as on deaac4a. The top was routed again on 6b05431, with the core_clk
-trunk on the clock mux, the steering's selection cells padded, a wire bound at placement, the
-trunk at twice the width and a threshold-voltage ECO after routing. Its detailed route of 21
-iterations keeps 159 violations (1,483 on b6b539b); after the ECO, setup at SS is met everywhere
-but on four chain outputs (scan_out[2] -54.5 ps), the fixed read path from lane 0 reads +1.1 ps,
-hold at FF misses by 16.1 ps over 96 endpoints, and shift-mode hold by up to 186.7 ps. Gate-level
-simulation and the scan shift of all eight top chains now pass; the gate-level failure was the
-bench's reset start (115eecd). Equivalence now fails only on the partitions' core_clk pins, which
-the trunk takes from the mux's output where the RTL gives them the port's clock. Its full
-sign-off run ended in SIGNOFF OPEN with 21 checks passed and every open item listed in
-signoff/pending (runs/top_route.rst).
+SIGNOFF PASS (27 checks), as on deaac4a. The top was routed again on 5729768 (the clock stage of
+880ff31 and the ECO of 5729768), with the partitions' core_clk trunk from the port and the strip's
+from the clock mux, as the RTL clocks them, both at the default width, each SRAM on a clock buffer
+of its own, the cfg tree balanced in shift mode too, and a slew pass and a strip clock pass in the
+ECO. Its detailed route of 24 iterations (two hours) keeps one violation (159 on 6b05431); after
+the ECO, setup at SS is met everywhere but on three chain outputs (scan_out[2] -64.2 ps), shift
+hold at SS is met (-170.9 ps on 6b05431), and hold at FF misses by 28.9 ps in function mode on the
+configuration fields into the deskew. Equivalence with the synthesized netlist and the RTL, LVS, drc on
+the windows it ran and the clock checks pass on the top for the first time. The gate-level runs
+of the final netlist first failed from one start value on a bench check that began before the
+reset could apply; the check now starts where the specification says the reset applies
+(1478234), and all 24 runs pass. The full sign-off run ended in SIGNOFF FAIL with 25 checks
+passed, the one failure being a stale pending row for drc, whose deck found nothing; the row is
+removed, and routing, slack, electrical and record stay open (runs/top_route.rst).
 Figures below name the commit and run that gave them. Figures that rest on the typical-only SRAM
 views are estimates.
 
@@ -48,9 +51,9 @@ or a failing test, given in its commit.
 | Coverage | 100% of lines and branches at both levels by `scripts/coverage.sh` (55 lines of constant functions waived); signoff's own figures 98.2% and 99.4% lines |
 | Mutants | partition passes (28 of 30); top 29 of 30 |
 | Partition | routed without a violation, GDS, abstract LEF and one Liberty view per corner; SIGNOFF PASS, 27 checks (373d6df; 26 on deaac4a, runs/lane_route.rst) |
-| Top | routed on 6b05431: placement core_clk +30.7 ps; trees short leg 554.5 ps, partitions 551.5 ps, cfg_clk 555.5 ps; global route without overflow; detailed route of 21 iterations with 159 violations; ECO of 601 threshold-voltage swaps; on the extracted routes at SS core_clk +1.1 ps, cfg_clk +129.5 ps, hold +10.6 ps (runs/top_route.rst) |
-| Full sign-off of the top | run on 6b05431: SIGNOFF OPEN, 21 checks passed; equiv, rtl, routing, drc, lvs, slack, clocks, electrical and record open in signoff/pending (runs/top_route.rst) |
-| CI | `bash .ci/run` passed from a clean clone of 04dfba6 with an empty HOME and an empty `build/`, 15 of 15 steps in 1,893 s |
+| Top | routed on 5729768 (placement of 6b05431): trees short leg 552.5 ps, partitions 567.3 ps, cfg_clk 561.9 ps at placement estimates; global route without overflow; detailed route of 24 iterations with 1 violation; ECO of 850 threshold-voltage swaps; on the extracted routes at SS core_clk +0.5 ps, cfg_clk +116.8 ps, hold +6.7 ps (runs/top_route.rst) |
+| Full sign-off of the top | run on 5729768 with the bench of 1478234: SIGNOFF FAIL, 25 checks passed; the failure is drc's stale pending row (the deck found nothing on the windows it ran; the row is now removed), and routing, slack, electrical and record are open in signoff/pending (runs/top_route.rst) |
+| CI | `bash .ci/run` passed from a clean clone of 880ff31 with an empty HOME and an empty `build/`, 15 of 15 steps in 1,749 s |
 
 ## Targets and results
 
@@ -61,10 +64,10 @@ or a failing test, given in its commit.
 | Short packets at line rate | nothing lost | nothing lost, 0.952 beats a cycle | bench `short_packets` |
 | Setup slack at SS, 5% OCV, locked uncertainty | 0 at sign-off | partition routed: met, +10.0 ps (signoff slack on deaac4a; own report core_clk +11.1 ps, rx_clk +326.4 ps); top: see runs/top_route.rst | runs/lane_route.rst |
 | Hold slack, uncertainty 8 ps | 0 at every corner | partition: met at every corner, +0.9 ps at FF | signoff slack (deaac4a) |
-| Fixed read path, lane 0 to the steering register | one core_clk cycle | routed 6b05431 after the ECO: +1.1 ps (`u_lane0/rd_data[40]` to the deskew's sync register), the top's worst core_clk path | runs/top_route.rst |
+| Fixed read path, lane 0 to the steering register | one core_clk cycle | routed 5729768 after the ECO: met at the top with lane 0's view (core_clk +0.5 ps); -5.6 ps flat across the levels at `u_deskew.sync_now[0]` | runs/top_route.rst |
 | Gray bus datapath delay / bit-to-bit skew | 500 ps / 100 ps | max delay in the SDC, signoff constrained passes; skew 8.8, 15.6, 7.0 and 18.8 ps on the four buses (routed partition, 93d68de) | check-gray-skew-lane |
-| Clock skew per domain and level | 80 ps | partition routed: rx_clk 41.8 ps, core_clk 33.6 ps; top routed: core_clk 82.1 ps, cfg_clk 7.5 ps, cfg_clk to core_clk 114.6 ps, through the hierarchy 82.1 ps (6b05431) | make metrics |
-| Insertion delay | rx_clk 350 ps, core_clk 595 ps, cfg_clk 420 ps | rx_clk 281.4 ps from the partition pin; core_clk 613.1 ps at an SRAM clock pin and 540.4 ps to the partitions' registers; cfg_clk 257.3 ps from its divider (routed 6b05431) | make metrics |
+| Clock skew per domain and level | 80 ps | partition routed: rx_clk 41.8 ps, core_clk 33.6 ps; top routed: core_clk 86.6 ps, cfg_clk 8.0 ps, cfg_clk to core_clk 110.0 ps, through the hierarchy 94.5 ps (5729768) | make metrics |
+| Insertion delay | rx_clk 350 ps, core_clk 595 ps, cfg_clk 420 ps | rx_clk 281.4 ps from the partition pin; core_clk 616.0 ps at a strip register, 603.5 ps to the partitions' registers and 623.9 ps through the hierarchy; cfg_clk 261.1 ps from its divider (routed 5729768) | make metrics |
 | Port budgets | SerDes 435/40 ps, output bus 425 ps, ready 470 ps, transmitter 330 ps, AXI 850 ps | in the SDC through at_mean_arrival; sdc check passes at both levels | signoff sdc |
 | Utilization | partition 57%, top 52% | partition 58% placed, 64% routed (deaac4a); top: see runs/top_route.rst | runs/runs.rst |
 | Channels between partitions | at most 12 um | 4.32 um | check_floorplan |
@@ -81,34 +84,31 @@ Known weaknesses, each listed in signoff/pending or runs/:
   reads hold inside a partition worse than alone.
 - The top's global route is free of overflow only with a 21.6 um strip over the partitions. Its
   incremental routes after repair are not resistance-aware (a resistance-aware one stopped in
-  GRT-0183 on 8458d8a), and the trunk's wide-wire rule must be off during global routing, or
-  repair there stops in GRT-0183 too. The top is at 41.9% against the plan's 52%.
+  GRT-0183 on 8458d8a). The top is at 41.9% against the plan's 52%.
 - The steering's 8:1 selection crowds the row between the SRAM banks where the read buses
-  arrive: eight 65-bit buses, each to eight positions, in about 60 x 20 um. Padding its cells did
-  not spread it (the first routing iteration of 6b05431 left 39,529 violations, against 14,166 on
-  b6b539b); 21 iterations took three hours and 12 minutes and left 159, and 551 pins there and
-  elsewhere stay over the slew limit at SS. The fix would take the selection apart along the strip,
-  an RTL change that this report calls for and that has not been made.
-- The core_clk trunk now hangs on the clock mux's output, so the strip's registers and all eight
-  top chains take scan_clk in shift mode; but the partitions, which select scan_clk inside, then
-  get the mux's output too, and equivalence reports their eight core_clk pins as changed. The
-  partitions belong on the port's clock, the strip's registers on the mux's.
-- The ECO after routing swaps threshold voltages only. Hold misses at FF (96 endpoints, -16.1 ps,
-  broadcast configuration fields into the deskew) and in shift mode (up to -186.7 ps) need
-  buffers, which it does not insert: a buffering round with incremental routing did not finish in
-  40 minutes on b6b539b.
-- The trunk's rule at twice the width is barred by the kit (no width may be an even multiple of
-  the minimum): drc reports 25 width and 32 bend markers on it, and the router 93 Rect Only. It
-  has to be three times the width, or none.
+  arrive: eight 65-bit buses, each to eight positions, in about 60 x 20 um. On 5729768 the router
+  cleared it but for one M3 spacing at the cap of 24 iterations, and 455 pins there and elsewhere
+  stay over the slew limit at SS (worst 755 ps). Taking the selection apart along the strip is an
+  RTL change that these reports call for and that has not been made. A rerouting stage for the
+  last violation, tried outside the flow, made new ones and stopped in DRT-1231.
+- Repair at global route reads both corners in one session, where cfg_clk takes the slow latency
+  up to its divider at FF too: hold from the configuration fields into the deskew reads met there
+  and misses at FF by 28.9 ps in function mode and 39.5 ps in shift mode at sign-off. The ECO
+  swaps threshold voltages only and cannot give those paths the delay; their repair needs a
+  session with the fast corner alone, ahead of detailed routing.
+- The strip's registers, on their own trunk from the clock mux, now come latest: top insertion
+  616.0 ps against 595 and skew 86.6 ps against 80 at `status_crc32_errors[85]`, and the cfg_clk
+  to core_clk balance 110.0 ps against 80 there. The partitions' trunk from the port, with five
+  repeaters, routed about 36 ps slower than its estimate: 603.5 ps to the partitions' registers
+  and 623.9 ps through the hierarchy, against 595 (routed 5729768).
 - The floorplan check now holds the SRAMs' pins on the M4 tracks, after a bank placed off the
   pitch stopped the detailed router (DRT-0255) on f3edd32.
-- In func mode the chain outputs miss their 500 ps bound by up to 54.5 ps on 6b05431 (four
-  outputs; lane 7's view gives 508.7 ps from its rx_clk pin to `scan_out[2]`, and the top's port
-  buffer adds 66 ps). The locked
-  limits allow no longer max delay, so the path must shorten. The global route of 816a139 was
-  run with a one-period bound, which the sdc check rejects, and is the last run made with it.
-- The top's own core_clk skew is 82.1 ps against 80 and its insertion 613.1 ps against 595,
-  both at an SRAM clock pin on a leaf of the register tree (routed 6b05431).
+- In func mode the chain outputs miss their 500 ps bound by up to 64.2 ps on 5729768 (three
+  outputs; lane 7's view gives 489.9 ps from its rx_clk pin to `scan_out[2]` into the wire to the
+  port's buffer, and the buffer 73.5 ps). The locked limits allow no longer max delay, so the
+  path must shorten: the ports stand on the right edge, about 150 um from lane 7's pins. The
+  global route of 816a139 was run with a one-period bound, which the sdc check rejects, and is
+  the last run made with it.
 - The top's four own scan chains end on a `scan_out` net with two drivers in databases stitched
   before 0083437; the final stage removes the dead tie, and stitching now does so itself.
 - A control-slot word whose payload bit 63 is 0 is decoded as a control word by the RTL and as

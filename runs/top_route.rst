@@ -743,3 +743,10 @@ crossings, power, ir, macros, corners, sdc, constrained. Open, each on a pending
 - electrical: 455 pins over the slew limit at SS (worst 755 ps at an AO22 input of the
   selection), one over the capacitance limit (28.2 fF against 23.04);
 - record: no row yet, since items are still open.
+
+What these results call for, not yet made: hold repair at global route in a session with the
+fast corner alone, for the configuration fields into the deskew; the strip's leaves balanced a
+little ahead of the short leg rather than around it, which takes them off the insertion and skew
+limits and gives the partitions' outputs into them hold margin at FF; fewer repeaters, or upper
+layers, on the partitions' trunk; the chain output ports beside lane 7's chain ends; and the last
+routing violation, which the rerouting stage tried here did not mend.

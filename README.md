@@ -53,7 +53,7 @@ or a failing test, given in its commit.
 | Partition | routed without a violation, GDS, abstract LEF and one Liberty view per corner; SIGNOFF PASS, 27 checks (373d6df; 26 on deaac4a, runs/lane_route.rst) |
 | Top | routed on 5729768 (placement of 6b05431): trees short leg 552.5 ps, partitions 567.3 ps, cfg_clk 561.9 ps at placement estimates; global route without overflow; detailed route of 24 iterations with 1 violation; ECO of 850 threshold-voltage swaps; on the extracted routes at SS core_clk +0.5 ps, cfg_clk +116.8 ps, hold +6.7 ps (runs/top_route.rst) |
 | Full sign-off of the top | run on 5729768 with the bench of 1478234: SIGNOFF FAIL, 25 checks passed; the failure is drc's stale pending row (the deck found nothing on the windows it ran; the row is now removed), and routing, slack, electrical and record are open in signoff/pending (runs/top_route.rst) |
-| CI | `bash .ci/run` passed from a clean clone of 880ff31 with an empty HOME and an empty `build/`, 15 of 15 steps in 1,749 s |
+| CI | `bash .ci/run` passed from a clean clone of 78ed3a3 with an empty HOME and an empty `build/`, 15 of 15 steps in 1,804 s |
 
 ## Targets and results
 

@@ -17,8 +17,11 @@ its routing own it. The long leg follows the SerDes, lane 0 at the far left
 and lane 7 beside the corner, and each lane's pins are on the bottom edge
 under its partition, in SerDes pin order. The output bus leaves from the top
 edge of the short leg. The chip clock, reset, transmitter, AXI4-Lite,
-``cfg_phase`` and test ports are on the outer side of the short leg. Routing
-over the block is not available below M8.
+``cfg_phase`` and test ports are on the outer side of the short leg, but for
+the partitions' chain outputs ``scan_out[3:0]``, which leave on the bottom edge
+in the channel just right of lane 7, below lane 7's chain ends, so that they
+meet the chains' 500 ps bound in function mode. Routing over the block is not
+available below M8.
 
 SerDes lanes
 ============

@@ -282,8 +282,10 @@ block's outputs only on them.
 Test
 ----
 
-Outer side of the short leg. These ports are used in shift mode, where
-scan_clk is the only clock.
+Outer side of the short leg, but for ``scan_out[3:0]``, the ends of the
+chains through the partitions, which stand on the bottom edge in the channel
+just right of lane 7. These ports are used in shift mode, where scan_clk is
+the only clock.
 
 .. list-table::
    :header-rows: 1

@@ -1058,7 +1058,11 @@ ports (``core_clk``, ``core_rst``, ``rd_pop``, ``rd_data``, ``lane_*``,
 top, the SerDes ports are on the bottom edge of the long leg in lane and bit
 order, the output bus on the top edge of the short leg, and the chip clock,
 reset, transmitter, AXI4-Lite, ``cfg_phase`` and test ports on the outer side
-of the short leg.
+of the short leg, but for ``scan_out[3:0]``, the ends of the chains through the
+partitions, which stand on the bottom edge in the channel just right of lane 7,
+below lane 7's chain ends: from the outer side, some 150 um away, lane 7's
+view and the port's buffer took 564 ps against the chains' 500 ps bound in
+function mode.
 
 Layers
 ------

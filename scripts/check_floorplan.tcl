@@ -286,11 +286,13 @@ if {$level eq "ilkn_lane"} {
         {outer {tx_*} "transmitter ports"}
         {outer {axi_*} "AXI4-Lite ports"}
         {outer {cfg_phase} "cfg_phase"}
+        {chain_ends {scan_out\[0\] scan_out\[1\] scan_out\[2\] scan_out\[3\]} "partitions' chain outputs"}
         {outer {scan_clk scan_en test_mode scan_in* scan_out*} "test ports"}
     }
 }
 set edge_names [dict create bottom "bottom edge" top "top edge" side "side edges" \
-    leg_bottom "bottom edge of the long leg" short_top "top edge of the short leg" outer "outer side of the short leg"]
+    leg_bottom "bottom edge of the long leg" short_top "top edge of the short leg" outer "outer side of the short leg" \
+    chain_ends "bottom edge within 10 um right of the last partition"]
 set claimed {}
 foreach group $groups {
     lassign $group place patterns title
@@ -312,6 +314,10 @@ foreach group $groups {
             leg_bottom { set ok [expr {$side eq "bottom" && [pin_center_x [$block findBTerm $name]] < $leg_right}] }
             short_top { set ok [expr {$side eq "top" && [pin_center_x [$block findBTerm $name]] > $leg_right}] }
             outer { set ok [expr {$side eq "right"}] }
+            chain_ends {
+                set x [pin_center_x [$block findBTerm $name]]
+                set ok [expr {$side eq "bottom" && $x > $leg_right && $x < $leg_right + 10 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+            }
             default { set ok [expr {$side eq $place}] }
         }
         if {!$ok} {

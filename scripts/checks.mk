@@ -6,7 +6,7 @@ CHECK_TOP_ODB ?= build/ilkn_rx/4_place.odb
 DEMO = build/checks/demo
 
 .PHONY: check-floorplan-lane check-floorplan-top check-floorplan xcheck check-vt-lane check-vt-top check-vt \
-        check-floorplan-demo check-floorplan-demo-top check-floorplan-demo-track check-floorplan-demo-chain \
+        check-floorplan-demo check-floorplan-demo-top check-floorplan-demo-track check-floorplan-demo-chain check-floorplan-demo-chain-port \
         xcheck-demo check-vt-demo checks-demo
 
 # floorplan and scan targets
@@ -61,6 +61,13 @@ check-floorplan-demo-chain:
 	scripts/expect_failure.sh "chain coverage" $(DEMO)/chain_cut.log \
 	    env LEVEL=ilkn_rx ODB=$(DEMO)/ilkn_rx_chain_cut.odb $(CHECK_OPENROAD) scripts/check_floorplan.tcl
 
+check-floorplan-demo-chain-port:
+	mkdir -p $(DEMO)
+	GOOD_ODB=$(CHECK_TOP_ODB) BAD_ODB=$(DEMO)/ilkn_rx_chain_port_moved.odb \
+	    $(CHECK_OPENROAD) -log $(DEMO)/chain_port_moved_case.log tests/cases/floorplan_chain_port_moved.tcl >/dev/null
+	scripts/expect_failure.sh "pins partitions' chain outputs" $(DEMO)/chain_port_moved.log \
+	    env LEVEL=ilkn_rx ODB=$(DEMO)/ilkn_rx_chain_port_moved.odb $(CHECK_OPENROAD) scripts/check_floorplan.tcl
+
 xcheck-demo:
 	scripts/xcheck/xcheck_demo.sh
 
@@ -71,4 +78,4 @@ check-vt-demo:
 	scripts/expect_failure.sh "slvt share" $(DEMO)/slvt.log \
 	    env LEVEL=ilkn_lane ODB=$(DEMO)/ilkn_lane_slvt.odb $(CHECK_OPENROAD) scripts/check_vt.tcl
 
-checks-demo: check-floorplan-demo check-floorplan-demo-top check-floorplan-demo-track check-floorplan-demo-chain xcheck-demo check-vt-demo
+checks-demo: check-floorplan-demo check-floorplan-demo-top check-floorplan-demo-track check-floorplan-demo-chain check-floorplan-demo-chain-port xcheck-demo check-vt-demo

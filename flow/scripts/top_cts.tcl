@@ -70,6 +70,13 @@ while {[$divider findITerm CLK] eq "NULL"} {
     lappend cfg_chain $divider
 }
 puts "cfg_clk divider [$divider getName], [llength $cfg_chain] cells to the cfg tree"
+# the cfg mux drives the cfg tree's root; at the smallest drive (5729768) it gave 136 ps of slew
+# there when routed and 215 ps at the placement estimate, so the cfg tree came 47 ps earlier than
+# balanced, and the configuration fields missed hold at FF into the strip's registers
+set stronger [[ord::get_db] findMaster [regsub {x1_} [[$cfg_mux getMaster] getName] {x2_}]]
+if {$stronger ne "NULL"} {
+    $cfg_mux swapMaster $stronger
+}
 set offset 8.0
 foreach inst $cfg_chain {
     $inst setLocation [expr {[$port_box xMin] - round($offset * $micron)}] [$port_box yMin]
@@ -213,10 +220,13 @@ set strip_y [expr {[[[lindex $lanes 0] getBBox] yMax] / double($micron) + 1.08}]
 set middle [expr {([lindex $pin_x 0] + [lindex $pin_x 7]) / 2.0}]
 set port_x [expr {[[[$block findBTerm core_clk] getBBox] xMin] / double($micron)}]
 set span [expr {$port_x - 2.0 - $middle}]
-# repeaters at most about 60 um apart: at the default width, the 105 um segments of b6b539b read 66
+# repeaters at most about 80 um apart: at the default width, the 105 um segments of b6b539b read 66
 # to 120 ps of slew at SS, and twice the width (6b05431) is barred by the kit's rules (an even
-# multiple of the minimum width, W.3, and its bends, AUX.3)
-set repeaters [expr {int(ceil($span / 60.0)) - 1}]
+# multiple of the minimum width, W.3, and its bends, AUX.3); on 5729768 the router gave the trunks
+# M6, where the 49 um segments took 31 ps a stage with 23 to 26 ps of slew at SS and the 152 um
+# of the middle's net 54 ps, so five repeaters made the partitions' trunk slower than the short leg
+# (one balancing buffer at its head, and 378 ps at the partitions' pins when routed)
+set repeaters [expr {int(ceil($span / 80.0)) - 1}]
 proc build_trunk {block prefix input_net y} {
     global port_x span middle pin_x repeaters
     set net [trunk_buffer $block ${prefix}_root [expr {$port_x - 2.0}] $y $input_net]
@@ -265,7 +275,8 @@ foreach lane $lanes index {0 1 2 3 4 5 6 7} {
 
 # short leg against the partitions
 # the partitions' registers see the trunk and their own tree, the Liberty's clock tree path; the
-# register tree's root is delayed by buffers until its mean arrival is within 15 ps of theirs
+# register tree's root is delayed by buffers until its mean arrival is within 15 ps of theirs, with
+# the trunk's lag
 proc mean_arrival {pins} {
     set total 0.0
     foreach pin $pins {
@@ -273,6 +284,13 @@ proc mean_arrival {pins} {
     }
     return [expr {$total / [llength $pins]}]
 }
+
+# the trunks' placement estimate is early: on 5729768 the partitions' pins came 35 ps and the strip's
+# registers up to 48 ps later when routed than estimated here (M6 beside the read buses, whose
+# coupling the estimate leaves out: 40.9 fF routed on the middle's net against 29.7 estimated),
+# while the short leg came within 2 ps of its estimate; the balancing below adds these lags
+set trunk_lag 35.0
+set strip_lag 45.0
 
 set handle [open build/ilkn_lane/ilkn_lane_slow.lib]
 set liberty [read $handle]
@@ -295,8 +313,8 @@ set pads 0
 while {$pads < 16} {
     estimate_parasitics -placement
     set top_arrival [mean_arrival $top_pins]
-    set lane_arrival [expr {[mean_arrival $lane_clock_pins] + $lane_latency}]
-    puts [format "short leg %.1f ps, partitions %.1f ps" $top_arrival $lane_arrival]
+    set lane_arrival [expr {[mean_arrival $lane_clock_pins] + $lane_latency + $trunk_lag}]
+    puts [format "short leg %.1f ps, partitions %.1f ps with the trunk's lag" $top_arrival $lane_arrival]
     if {abs($top_arrival - $lane_arrival) <= 15.0} break
     # an early register tree is padded at its root, with the divider and the strip's trunk, on the
     # mux's output net; an early partition trunk at its head on the port's net, which the new pad
@@ -326,7 +344,10 @@ puts "balancing buffers: $pads"
 
 # strip registers on the trunk
 # each group takes a leaf buffer on the trunk branch nearest to it, whose input is delayed by buffers
-# until the group's mean arrival is within 15 ps of the short leg's
+# until the group's mean arrival with the trunk's lag is 25 to 0 ps ahead of the short leg's: on
+# 5729768, balanced to within 15 ps around it, a strip register came latest of the top's (616.0 ps
+# against 595, skew 86.6 ps against 80), and the strip's hold from the partitions and from the
+# configuration fields missed at FF
 # each group takes leaf buffers of at most 20 registers, in order along the strip: one leaf for
 # a group of 39 (6b05431) read 68.5 ps of clock slew at TT against 60
 set groups [lrepeat [llength $strip_nets] {}]
@@ -370,12 +391,12 @@ for {set round 0} {$round < 16} {incr round} {
     set early {}
     foreach leaf $strip_leaves {
         lassign $leaf leaf_pin group_pins
-        if {[mean_arrival $group_pins] < $top_arrival - 15.0} {
+        if {[mean_arrival $group_pins] + $strip_lag < $top_arrival - 25.0} {
             lappend early $leaf_pin
         }
     }
-    puts [format "short leg %.1f ps, strip groups %s" $top_arrival [lmap leaf $strip_leaves {
-        format %.1f [mean_arrival [lindex $leaf 1]]}]]
+    puts [format "short leg %.1f ps, strip groups with the trunk's lag %s" $top_arrival [lmap leaf $strip_leaves {
+        format %.1f [expr {[mean_arrival [lindex $leaf 1]] + $strip_lag}]}]]
     if {[llength $early] == 0} break
     foreach leaf_pin $early {
         set location [[$leaf_pin getInst] getLocation]
@@ -390,9 +411,10 @@ for {set round 0} {$round < 16} {incr round} {
 puts "strip balancing buffers: $strip_pads"
 
 # cfg_clk against core_clk
-# the divider's clock pin is delayed by buffers until the cfg tree's mean arrival is within 5 ps of
-# the short leg's, so that paths between the two need no hold padding; with 15 ps (6b05431), the
-# configuration fields into the deskew missed hold at FF by 16.1 ps
+# the divider's clock pin is delayed by buffers until the cfg tree's mean arrival is at or after the
+# short leg's, so that the configuration fields, which have setup to spare (+116.8 ps on 5729768),
+# reach the core registers with hold to spare too; with 15 ps below it (6b05431) they missed hold at
+# FF by 16.1 ps, and with 5 ps below it (5729768) by 28.9 ps
 set cfg_pins [all_registers -clock [get_clocks cfg_clk] -clock_pins]
 set divider_pin [$divider findITerm CLK]
 set cfg_pads 0
@@ -401,7 +423,7 @@ while {$cfg_pads < 16} {
     set top_arrival [mean_arrival $top_pins]
     set cfg_arrival [mean_arrival $cfg_pins]
     puts [format "short leg %.1f ps, cfg_clk %.1f ps" $top_arrival $cfg_arrival]
-    if {$cfg_arrival >= $top_arrival - 5.0} break
+    if {$cfg_arrival >= $top_arrival} break
     set location [$divider getLocation]
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[$divider_pin getNet] getName] \
         -load_pins [list [get_pins [$divider getName]/CLK]] \
@@ -477,8 +499,9 @@ check_placement -verbose
 
 write_db build/ilkn_rx/5_cts.odb
 estimate_parasitics -placement
-puts [format "after repair: short leg %.1f ps, partitions %.1f ps, cfg_clk %.1f ps" [mean_arrival $top_pins] \
-    [expr {[mean_arrival $lane_clock_pins] + $lane_latency}] [mean_arrival $cfg_pins]]
+puts [format "after repair: short leg %.1f ps, partitions %.1f ps (%.1f ps with the trunk's lag), cfg_clk %.1f ps" \
+    [mean_arrival $top_pins] [expr {[mean_arrival $lane_clock_pins] + $lane_latency}] \
+    [expr {[mean_arrival $lane_clock_pins] + $lane_latency + $trunk_lag}] [mean_arrival $cfg_pins]]
 report_clock_skew
 source flow/scripts/report_timing.tcl
 report_checks -through [get_pins {u_lane0/rd_data[*]}] -fields {slew cap fanout} -digits 1

@@ -181,7 +181,14 @@ foreach pattern {pkt_ready pkt_valid pkt_sop pkt_eop pkt_error pkt_empty* pkt_ch
 set short_span [expr {$die_width - $leg_right}]
 place_edge_pins $output_bus top M5 [expr {$leg_right + 0.05 * $short_span}] [expr {$die_width - 0.05 * $short_span}]
 
-set test_pins [concat test_mode scan_en scan_clk [ports_in_order $block scan_in*] [ports_in_order $block scan_out*]]
+# the partitions' chains end in lane 7 and leave at scan_out[3:0], which stand on the bottom edge in
+# the channel just right of lane 7, below its chain ends (on its right side, 14 to 34 um up): from
+# the right edge, some 150 um away, lane 7's view gave 489.9 ps into the wire to the port's buffer
+# and the buffer 73.5 ps, against the chains' bound of 500 ps in function mode (-64.2 ps on
+# 5729768); the top's own chains end at scan_out[7:4] on the right edge
+set lane_end [expr {[[[$block findInst u_lane7] getBBox] xMax] / double($micron)}]
+place_edge_pins [lmap bit {0 1 2 3} {format {scan_out[%d]} $bit}] bottom M5 [expr {$lane_end + 1.0}] [expr {$lane_end + 4.6}]
+set test_pins [concat test_mode scan_en scan_clk [ports_in_order $block scan_in*] [lmap bit {4 5 6 7} {format {scan_out[%d]} $bit}]]
 place_edge_pins $test_pins right M4 10.0 40.0
 place_edge_pins {core_rst_n core_clk cfg_phase} right M4 112.0 116.0
 set transmitter {}

@@ -29,6 +29,11 @@ global_route -resistance_aware -congestion_report_file build/ilkn_rx/6_grt_conge
 # repair on the routes, setup at SS and hold at FF
 # cfg_clk takes the slow latency up to its divider at FF too in a session with both corners, which
 # can only add hold buffers; scan_en stays held, as sign-off times the scan paths with it
+# hold from the configuration fields into core_clk registers is repaired with 20 ps more than the
+# specification's uncertainty: on 5729768 those paths read met here and missed at FF by 28.9 ps
+# once routed, where the strip's trunk came up to 48 ps later than estimated. The setting lasts for
+# repair only; the report below and every later stage read the constraints' 8 ps
+set_clock_uncertainty -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk] 28.0
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 10 -verbose
@@ -61,6 +66,7 @@ detailed_placement -max_displacement {2000 600}
 global_route -end_incremental -congestion_report_file build/ilkn_rx/6_grt_congestion_repair2.rpt
 check_placement -verbose
 
+set_clock_uncertainty -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk] 8.0
 write_db build/ilkn_rx/6_grt.odb
 estimate_parasitics -global_routing
 set ::global_route_parasitics 1

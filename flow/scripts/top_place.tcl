@@ -39,6 +39,33 @@ join_partition_chains $block [lmap lane {0 1 2 3 4 5 6 7} {$block findInst u_lan
 # the joins' exceptions name the lockup latches, so the constraints are read again
 read_sdc constraints/ilkn_rx.func.sdc
 
+# partition outputs
+# each core_clk output of a partition (the read buses and the status) takes a buffer beside its pin,
+# ahead of repair: the partition's view drives like a small cell (537 ps of transition into 92 fF at
+# SS), and on 5729768 repair left 134 read-bus bits of the nearer lanes, within its wire bound,
+# unbuffered from the pin to the selection's nine AO22 inputs, which they reached with up to 755 ps
+# of slew once routed (limit 320)
+set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+set partition_buffers 0
+foreach lane {0 1 2 3 4 5 6 7} {
+    foreach pin [get_pins -quiet [list u_lane$lane/rd_data* u_lane$lane/lane_*]] {
+        if {[get_property $pin direction] ne "output"} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+        if {[llength $loads] == 0} continue
+        set box [[sta::sta_to_db_pin $pin] getBBox]
+        insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -net [get_full_name $net] -load_pins $loads \
+            -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] [expr {[$box yMax] / double($micron) + 1.0}]] \
+            -buffer_name partition_out_${lane}_$partition_buffers
+        incr partition_buffers
+    }
+}
+puts "partition output buffers: $partition_buffers"
+if {$partition_buffers < 8 * 65} {
+    error "only $partition_buffers partition outputs buffered, fewer than the eight read buses' 520 bits"
+}
+
 # port buffers and repair
 # scan_en is freed while its scan enables get their tree and the timing is repaired, as in the
 # partition, and test_mode while the ports are buffered and the slew repaired, since the resizer
@@ -50,6 +77,29 @@ read_sdc constraints/ilkn_rx.func.sdc
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports
+# the partitions' chain outputs stand beside lane 7's chain ends, and lane 7 drives them without the
+# port's buffer: its view gives 422 ps into 1.4 fF and 478 ps into 23 fF, so a buffer there would take
+# more than the wire it saves from the chains' bound of 500 ps
+set chain_buffers {}
+foreach bit {0 1 2 3} {
+    foreach iterm [[[$block findBTerm "scan_out\[$bit\]"] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend chain_buffers [$iterm getInst]
+        }
+    }
+}
+if {[llength $chain_buffers] != 4 || [llength [lsort -unique [lmap inst $chain_buffers {[$inst getMaster] getName}]]] != 1
+        || ![string match BUF* [[[lindex $chain_buffers 0] getMaster] getName]]} {
+    error "the ports scan_out\[3:0\] are not each driven by one port buffer: [lmap inst $chain_buffers {$inst getName}]"
+}
+remove_buffers {*}[lmap inst $chain_buffers {$inst getName}]
+foreach bit {0 1 2 3} {
+    set drivers [lmap iterm [[[$block findBTerm "scan_out\[$bit\]"] getNet] getITerms] {
+        expr {[$iterm isOutputSignal] ? [[$iterm getInst] getName] : [continue]}}]
+    if {$drivers ne "u_lane7"} {
+        error "scan_out\[$bit\] is driven by '$drivers', not by lane 7, after its port buffer was removed"
+    }
+}
 repair_design -max_wire_length 200
 set_case_analysis 0 [get_ports test_mode]
 global_connect

@@ -286,7 +286,7 @@ if {$level eq "ilkn_lane"} {
         {outer {tx_*} "transmitter ports"}
         {outer {axi_*} "AXI4-Lite ports"}
         {outer {cfg_phase} "cfg_phase"}
-        {chain_ends {scan_out\[0\] scan_out\[1\] scan_out\[2\] scan_out\[3\]} "partitions' chain outputs"}
+        {chain_ends {scan_out\\[0\\] scan_out\\[1\\] scan_out\\[2\\] scan_out\\[3\\]} "partitions' chain outputs"}
         {outer {scan_clk scan_en test_mode scan_in* scan_out*} "test ports"}
     }
 }

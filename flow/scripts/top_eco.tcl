@@ -24,6 +24,12 @@ foreach corner {slow fast} {
 read_db $eco_in
 set ::clock_tree_built 1
 read_sdc constraints/ilkn_rx.func.sdc
+# the paths from core_clk into cfg_clk are left out of the swaps, as out of repair at global route:
+# with both corners in this session, cfg_clk's capture latency takes the other corner's delays up
+# to the divider (on 5729768 setup at SS into cfg_clk read -175.4 ps here and +116.8 ps at SS
+# alone). The final stage and sign-off time them, one corner at a time
+set_false_path -setup -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 set block [ord::get_db_block]
 foreach corner {slow fast} {
     read_spef -corner $corner $eco_spef

@@ -34,6 +34,16 @@ global_route -resistance_aware -congestion_report_file build/ilkn_rx/6_grt_conge
 # once routed, where the strip's trunk came up to 48 ps later than estimated. The setting lasts for
 # repair only; the report below and every later stage read the constraints' 8 ps
 set_clock_uncertainty -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk] 28.0
+# the paths from core_clk into cfg_clk are left out of repair: with both corners in this session,
+# cfg_clk's capture latency at FF takes the slow corner's delays up to the divider. On the clock
+# stage of 301904b, hold at FF into the CSR's read data read -139.6 ps here and +46.1 ps with the
+# fast corner alone (capture latency 488.6 ps against 303.0 ps), and repair, unable to meet the
+# first without breaking setup, undid every hold buffer it had made, those for the real misses
+# from cfg_clk into core_clk too; setup at SS into cfg_clk reads the fast latency likewise. These
+# paths are timed by the final stage and sign-off, one corner at a time; the setting lasts for
+# repair only
+set_false_path -setup -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 10 -verbose
@@ -67,6 +77,8 @@ global_route -end_incremental -congestion_report_file build/ilkn_rx/6_grt_conges
 check_placement -verbose
 
 set_clock_uncertainty -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk] 8.0
+sta::unset_path_exceptions -setup -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+sta::unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 write_db build/ilkn_rx/6_grt.odb
 estimate_parasitics -global_routing
 set ::global_route_parasitics 1

@@ -21,7 +21,7 @@ The routed partition (left, 33.8 x 108 um) and the routed top of 5729768 (below)
 
 ## Status
 
-**Not signed off.** The partition is signed off: its full sign-off run on 373d6df ended in
+**Not signed off.** A new run of the top from its floorplan on d231336 (partition outputs buffered at their pins, the partitions' chain outputs beside lane 7, faster trunks balanced with their routed lags) has reached detailed routing; its placement, clock tree and global route are recorded in runs/top_route.rst, and the figures below are still those of 5729768. The partition is signed off: its full sign-off run on 373d6df ended in
 SIGNOFF PASS (27 checks), as on deaac4a. The top was routed again on 5729768 (the clock stage of
 880ff31 and the ECO of 5729768), with the partitions' core_clk trunk from the port and the strip's
 from the clock mux, as the RTL clocks them, both at the default width, each SRAM on a clock buffer
@@ -91,11 +91,11 @@ Known weaknesses, each listed in signoff/pending or runs/:
   stay over the slew limit at SS (worst 755 ps). Taking the selection apart along the strip is an
   RTL change that these reports call for and that has not been made. A rerouting stage for the
   last violation, tried outside the flow, made new ones and stopped in DRT-1231.
-- Repair at global route reads both corners in one session, where cfg_clk takes the slow latency
-  up to its divider at FF too: hold from the configuration fields into the deskew reads met there
-  and misses at FF by 28.9 ps in function mode and 39.5 ps in shift mode at sign-off. The ECO
-  swaps threshold voltages only and cannot give those paths the delay; their repair needs a
-  session with the fast corner alone, ahead of detailed routing.
+- In a session with both corners, cfg_clk's capture latency takes the other corner's delays up to
+  its divider (hold at FF into the CSR's read data read -139.6 ps so, and +46.1 ps with the fast
+  corner alone, on the clock stage of 301904b); the global route's repair and the ECO's swaps
+  therefore leave the paths from core_clk into cfg_clk to the final stage and sign-off, which time
+  one corner at a time. The launch latency of cfg_clk reads the same either way.
 - The strip's registers, on their own trunk from the clock mux, now come latest: top insertion
   616.0 ps against 595 and skew 86.6 ps against 80 at `status_crc32_errors[85]`, and the cfg_clk
   to core_clk balance 110.0 ps against 80 there. The partitions' trunk from the port, with five

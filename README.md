@@ -21,7 +21,7 @@ The routed partition (left, 33.8 x 108 um) and the routed top of 5729768 (below)
 
 ## Status
 
-**Not signed off.** A new run of the top from its floorplan on d231336 (partition outputs buffered at their pins, the partitions' chain outputs beside lane 7, faster trunks balanced with their routed lags) has reached detailed routing; its placement, clock tree and global route are recorded in runs/top_route.rst, and the figures below are still those of 5729768. The partition is signed off: its full sign-off run on 373d6df ended in
+**Not signed off.** A new run of the top from its floorplan on d231336 (partition outputs buffered at their pins, the partitions' chain outputs beside lane 7, faster trunks balanced with their routed lags, the paths from core_clk into cfg_clk kept out of two-corner repair) was placed, clocked and globally routed without overflow (core_clk -41.7 ps over 7 endpoints at global route, the chain outputs met); its detailed route was still running when this was written, at 94 violations after 15 of 24 iterations, so it has no routed database, final report or sign-off run yet (runs/top_route.rst). The figures below are still those of 5729768. The partition is signed off: its full sign-off run on 373d6df ended in
 SIGNOFF PASS (27 checks), as on deaac4a. The top was routed again on 5729768 (the clock stage of
 880ff31 and the ECO of 5729768), with the partitions' core_clk trunk from the port and the strip's
 from the clock mux, as the RTL clocks them, both at the default width, each SRAM on a clock buffer
@@ -53,7 +53,7 @@ or a failing test, given in its commit.
 | Partition | routed without a violation, GDS, abstract LEF and one Liberty view per corner; SIGNOFF PASS, 27 checks (373d6df; 26 on deaac4a, runs/lane_route.rst) |
 | Top | routed on 5729768 (placement of 6b05431): trees short leg 552.5 ps, partitions 567.3 ps, cfg_clk 561.9 ps at placement estimates; global route without overflow; detailed route of 24 iterations with 1 violation; ECO of 850 threshold-voltage swaps; on the extracted routes at SS core_clk +0.5 ps, cfg_clk +116.8 ps, hold +6.7 ps (runs/top_route.rst) |
 | Full sign-off of the top | run on 5729768 with the bench of 1478234: SIGNOFF FAIL, 25 checks passed; the failure is drc's stale pending row (the deck found nothing on the windows it ran; the row is now removed), and routing, slack, electrical and record are open in signoff/pending (runs/top_route.rst) |
-| CI | `bash .ci/run` passed from a clean clone of 78ed3a3 with an empty HOME and an empty `build/`, 15 of 15 steps in 1,804 s |
+| CI | `bash .ci/run` passed from a clean clone of ede8262 with an empty HOME and an empty `build/`, 15 of 15 steps in 1,842 s |
 
 ## Targets and results
 

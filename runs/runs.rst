@@ -67,6 +67,7 @@ ilkn_rx    5729768     Routed, ECO      +0.5 ps     0             +6.7 ps     0 
 ilkn_rx    301904b     Placement        +31.4 ps    0             +40.2 ps                     49,709 um2   top_route.rst
 ilkn_rx    301904b     Clock tree       +21.8 ps    0             +9.6 ps                      50,254 um2   top_route.rst
 ilkn_rx    d231336     Global route     -41.7 ps    -134 ps       -5.1 ps     0                50,482 um2   top_route.rst
+ilkn_rx    d231336     Detailed route                                                   94                  top_route.rst (stopped)
 =========  ==========  ===============  ==========  ============  ==========  ========  =====  ===========  ==========================
 
 The partition was placed once more on commit 15cad28 in a clean checkout, with the lanes' read

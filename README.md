@@ -21,7 +21,7 @@ The routed partition (left, 33.8 x 108 um) and the routed top of 5729768 (below)
 
 ## Status
 
-**Not signed off.** A new run of the top from its floorplan on d231336 (partition outputs buffered at their pins, the partitions' chain outputs beside lane 7, faster trunks balanced with their routed lags, the paths from core_clk into cfg_clk kept out of two-corner repair) was placed, clocked and globally routed without overflow (core_clk -41.7 ps over 7 endpoints at global route, the chain outputs met); its detailed route was still running when this was written, at 94 violations after 15 of 24 iterations, so it has no routed database, final report or sign-off run yet (runs/top_route.rst). The figures below are still those of 5729768. The partition is signed off: its full sign-off run on 373d6df ended in
+**Not signed off.** A new run of the top from its floorplan on d231336 (partition outputs buffered at their pins, the partitions' chain outputs beside lane 7, faster trunks balanced with their routed lags, the paths from core_clk into cfg_clk kept out of two-corner repair) was placed, clocked and globally routed without overflow (core_clk -41.7 ps over 7 endpoints at global route, the chain outputs met); its detailed route was stopped in its 15th iteration, at 94 violations (65 of them in one 10 um tile where the strip opens into the short leg), when each iteration had slowed to one thread and the cap of 24 iterations could not be reached in the session, so it has no routed database, final report or sign-off run (runs/top_route.rst). The figures below are still those of 5729768. The partition is signed off: its full sign-off run on 373d6df ended in
 SIGNOFF PASS (27 checks), as on deaac4a. The top was routed again on 5729768 (the clock stage of
 880ff31 and the ECO of 5729768), with the partitions' core_clk trunk from the port and the strip's
 from the clock mux, as the RTL clocks them, both at the default width, each SRAM on a clock buffer
@@ -91,6 +91,7 @@ Known weaknesses, each listed in signoff/pending or runs/:
   stay over the slew limit at SS (worst 755 ps). Taking the selection apart along the strip is an
   RTL change that these reports call for and that has not been made. A rerouting stage for the
   last violation, tried outside the flow, made new ones and stopped in DRT-1231.
+- The strip over the partitions opens into the short leg at x 310 um, y 120 um, where every read bus and status net turns. With a buffer beside each partition output (d231336), 65 of the 94 violations left after 14 detailed-routing iterations lay in that one 10 um tile, the router's iterations slowed to one thread, and the run was stopped before it wrote a database; the density there is to be lowered and judged at global route before the next detailed route.
 - In a session with both corners, cfg_clk's capture latency takes the other corner's delays up to
   its divider (hold at FF into the CSR's read data read -139.6 ps so, and +46.1 ps with the fast
   corner alone, on the clock stage of 301904b); the global route's repair and the ECO's swaps

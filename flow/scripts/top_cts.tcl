@@ -10,6 +10,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set_layers_from_config ilkn_rx
 set_wire_rc -clock -layer M5
 puts "padded selection masters: [pad_selection_cells]"
+# the selection's AO32 cells take the same padding here: 65 of them stood among the AO22 and OR4
+# cells in the tile that held 65 of the 94 violations left in d231336's detailed route
+set_placement_padding -masters [lsort -unique [lmap cell [get_lib_cells *AO32x*] {get_name $cell}]] -left 2 -right 2
 
 set block [ord::get_db_block]
 set micron [[ord::get_db_tech] getDbUnitsPerMicron]

@@ -68,6 +68,11 @@ ilkn_rx    301904b     Placement        +31.4 ps    0             +40.2 ps      
 ilkn_rx    301904b     Clock tree       +21.8 ps    0             +9.6 ps                      50,254 um2   top_route.rst
 ilkn_rx    d231336     Global route     -41.7 ps    -134 ps       -5.1 ps     0                50,482 um2   top_route.rst
 ilkn_rx    d231336     Detailed route                                                   94                  top_route.rst (stopped)
+ilkn_rx    d231336+    Placement                                                                            top_route.rst (trial, stopped)
+ilkn_rx    d231336+    Placement        -19.7 ps    -26 ps        +40.2 ps                     49,717 um2   top_route.rst (trial)
+ilkn_rx    5e6f00f     Placement        -41.6 ps    -42 ps        +40.2 ps                     49,721 um2   top_route.rst
+ilkn_rx    5e6f00f     Clock tree       -43.9 ps    -431 ps       +10.0 ps                     50,263 um2   top_route.rst
+ilkn_rx    5e6f00f     Global route                                           0                             top_route.rst (GRT-0183)
 =========  ==========  ===============  ==========  ============  ==========  ========  =====  ===========  ==========================
 
 The partition was placed once more on commit 15cad28 in a clean checkout, with the lanes' read

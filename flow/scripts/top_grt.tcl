@@ -29,6 +29,13 @@ pin_access
 # setup ahead of repair (worst -103.0 ps) where 519 had (worst -487.5 ps)
 global_route -resistance_aware -congestion_report_file build/ilkn_rx/6_grt_congestion.rpt -verbose
 
+# the resizer's own incremental routes take the mode of the last global_route call, and in the
+# resistance-aware mode they stopped in GRT-0183 (heap underflow in 3D maze routing) on a net that
+# repair_design had made, on 8458d8a and again on 5e6f00f; an empty incremental round sets the
+# mode back before repair
+global_route -start_incremental
+global_route -end_incremental
+
 # repair on the routes, setup at SS and hold at FF
 # cfg_clk takes the slow latency up to its divider at FF too in a session with both corners, which
 # can only add hold buffers; scan_en stays held, as sign-off times the scan paths with it

@@ -73,6 +73,11 @@ ilkn_rx    d231336+    Placement        -19.7 ps    -26 ps        +40.2 ps      
 ilkn_rx    5e6f00f     Placement        -41.6 ps    -42 ps        +40.2 ps                     49,721 um2   top_route.rst
 ilkn_rx    5e6f00f     Clock tree       -43.9 ps    -431 ps       +10.0 ps                     50,263 um2   top_route.rst
 ilkn_rx    5e6f00f     Global route                                           0                             top_route.rst (GRT-0183)
+ilkn_rx    f748b74     Global route     -34.9 ps    -201 ps       -48.4 ps    0                50,523 um2   top_route.rst
+ilkn_rx    f748b74     Detailed route                                                   1,135               top_route.rst (stopped)
+ilkn_rx    f748b74+    Placement        -20.2 ps    -20 ps        +40.4 ps                     49,727 um2   top_route.rst (trial)
+ilkn_rx    f748b74+    Placement                                                                            top_route.rst (trial, stopped)
+ilkn_rx    f748b74+    Placement        -41.6 ps    -42 ps        +40.2 ps                     49,721 um2   top_route.rst (trial)
 =========  ==========  ===============  ==========  ============  ==========  ========  =====  ===========  ==========================
 
 The partition was placed once more on commit 15cad28 in a clean checkout, with the lanes' read

@@ -21,7 +21,15 @@ The routed partition (left, 33.8 x 108 um) and the routed top of 5729768 (below)
 
 ## Status
 
-**Not signed off.** A new run of the top from its floorplan on d231336 (partition outputs buffered at their pins, the partitions' chain outputs beside lane 7, faster trunks balanced with their routed lags, the paths from core_clk into cfg_clk kept out of two-corner repair) was placed, clocked and globally routed without overflow (core_clk -41.7 ps over 7 endpoints at global route, the chain outputs met); its detailed route was stopped in its 15th iteration, at 94 violations (65 of them in one 10 um tile where the strip opens into the short leg), when each iteration had slowed to one thread and the cap of 24 iterations could not be reached in the session, so it has no routed database, final report or sign-off run (runs/top_route.rst). The figures below are still those of 5729768. The partition is signed off: its full sign-off run on 373d6df ended in
+**Not signed off.** Two new runs of the top from its placement, on d231336 and on f748b74, were
+stopped in detailed routing and have no routed database, final report or sign-off run. Both
+cleared global route without overflow, and both bogged down where the steering's selection is
+densest. On d231336, 65 of 94 violations after 14 iterations lay where the strip over the
+partitions opens into the short leg. f748b74 keeps that mouth free of cells, but the spread
+moved the selection's densest cluster some 8 um to the right, over bank 0's first pair (94
+`AO22x1` cells in 5.5 x 4.5 um, 76% of the area). There, 611 of 1,135 violations were left after
+10 iterations, which had slowed to about two threads (runs/top_route.rst). The figures below are
+still those of 5729768. The partition is signed off: its full sign-off run on 373d6df ended in
 SIGNOFF PASS (27 checks), as on deaac4a. The top was routed again on 5729768 (the clock stage of
 880ff31 and the ECO of 5729768), with the partitions' core_clk trunk from the port and the strip's
 from the clock mux, as the RTL clocks them, both at the default width, each SRAM on a clock buffer
@@ -53,7 +61,7 @@ or a failing test, given in its commit.
 | Partition | routed without a violation, GDS, abstract LEF and one Liberty view per corner; SIGNOFF PASS, 27 checks (373d6df; 26 on deaac4a, runs/lane_route.rst) |
 | Top | routed on 5729768 (placement of 6b05431): trees short leg 552.5 ps, partitions 567.3 ps, cfg_clk 561.9 ps at placement estimates; global route without overflow; detailed route of 24 iterations with 1 violation; ECO of 850 threshold-voltage swaps; on the extracted routes at SS core_clk +0.5 ps, cfg_clk +116.8 ps, hold +6.7 ps (runs/top_route.rst) |
 | Full sign-off of the top | run on 5729768 with the bench of 1478234: SIGNOFF FAIL, 25 checks passed; the failure is drc's stale pending row (the deck found nothing on the windows it ran; the row is now removed), and routing, slack, electrical and record are open in signoff/pending (runs/top_route.rst) |
-| CI | `bash .ci/run` passed from a clean clone of ede8262 with an empty HOME and an empty `build/`, 15 of 15 steps in 1,842 s |
+| CI | `bash .ci/run` passed from a clean clone of 5e6f00f with an empty HOME and an empty `build/`, 15 of 15 steps in 1,606 s |
 
 ## Targets and results
 
@@ -91,7 +99,11 @@ Known weaknesses, each listed in signoff/pending or runs/:
   stay over the slew limit at SS (worst 755 ps). Taking the selection apart along the strip is an
   RTL change that these reports call for and that has not been made. A rerouting stage for the
   last violation, tried outside the flow, made new ones and stopped in DRT-1231.
-- The strip over the partitions opens into the short leg at x 310 um, y 120 um, where every read bus and status net turns. With a buffer beside each partition output (d231336), 65 of the 94 violations left after 14 detailed-routing iterations lay in that one 10 um tile, the router's iterations slowed to one thread, and the run was stopped before it wrote a database; the density there is to be lowered and judged at global route before the next detailed route.
+- The steering's selection packs to the legalizer's limit where global placement puts it. On
+  d231336 its densest part stood at the strip's mouth, and on f748b74, with the mouth kept free,
+  above bank 0's first pair (94 `AO22x1` cells in 5.5 x 4.5 um). Each time the detailed router's
+  iterations slowed to one or two threads there and the run was stopped before it wrote a
+  database. Global route does not show it, so the cluster's density is judged at placement.
 - In a session with both corners, cfg_clk's capture latency takes the other corner's delays up to
   its divider (hold at FF into the CSR's read data read -139.6 ps so, and +46.1 ps with the fast
   corner alone, on the clock stage of 301904b); the global route's repair and the ECO's swaps

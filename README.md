@@ -28,8 +28,12 @@ densest. On d231336, 65 of 94 violations after 14 iterations lay where the strip
 partitions opens into the short leg. f748b74 keeps that mouth free of cells, but the spread
 moved the selection's densest cluster some 8 um to the right, over bank 0's first pair (94
 `AO22x1` cells in 5.5 x 4.5 um, 76% of the area). There, 611 of 1,135 violations were left after
-10 iterations, which had slowed to about two threads (runs/top_route.rst). The figures below are
-still those of 5729768. The partition is signed off: its full sign-off run on 373d6df ended in
+10 iterations, which had slowed to about two threads. c5efc3d pads the selection's cells by four
+sites, which brings the placed pin density back to that of 5729768; it was placed, clocked and
+globally routed without overflow (core_clk -86.9 ps of setup and -29.9 ps of hold on the
+global-route estimate); its detailed route, capped at 24 iterations, had not ended when this
+status was written (runs/top_route.rst). The figures below are still those of 5729768.
+The partition is signed off: its full sign-off run on 373d6df ended in
 SIGNOFF PASS (27 checks), as on deaac4a. The top was routed again on 5729768 (the clock stage of
 880ff31 and the ECO of 5729768), with the partitions' core_clk trunk from the port and the strip's
 from the clock mux, as the RTL clocks them, both at the default width, each SRAM on a clock buffer
@@ -103,7 +107,9 @@ Known weaknesses, each listed in signoff/pending or runs/:
   d231336 its densest part stood at the strip's mouth, and on f748b74, with the mouth kept free,
   above bank 0's first pair (94 `AO22x1` cells in 5.5 x 4.5 um). Each time the detailed router's
   iterations slowed to one or two threads there and the run was stopped before it wrote a
-  database. Global route does not show it, so the cluster's density is judged at placement.
+  database. Global placement ignores padding, so only the legalizer thins the cluster; c5efc3d
+  pads the selection's cells by four sites in place of two. Global route does not show the
+  cluster, so its pin density is judged at placement, by a probe that is not yet a flow check.
 - In a session with both corners, cfg_clk's capture latency takes the other corner's delays up to
   its divider (hold at FF into the CSR's read data read -139.6 ps so, and +46.1 ps with the fast
   corner alone, on the clock stage of 301904b); the global route's repair and the ECO's swaps

@@ -109,7 +109,9 @@ Known weaknesses, each listed in signoff/pending or runs/:
   iterations slowed to one or two threads there and the run was stopped before it wrote a
   database. Global placement ignores padding, so only the legalizer thins the cluster; c5efc3d
   pads the selection's cells by four sites in place of two. Global route does not show the
-  cluster, so its pin density is judged at placement, by a probe that is not yet a flow check.
+  cluster, so its pin density is judged at placement, by a probe of pins per 5 um window that is
+  not a flow check, since its figure alone does not separate the placements that routed from the
+  one that stalled.
 - In a session with both corners, cfg_clk's capture latency takes the other corner's delays up to
   its divider (hold at FF into the CSR's read data read -139.6 ps so, and +46.1 ps with the fast
   corner alone, on the clock stage of 301904b); the global route's repair and the ECO's swaps

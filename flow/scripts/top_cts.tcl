@@ -10,11 +10,6 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set_layers_from_config ilkn_rx
 set_wire_rc -clock -layer M5
 puts "padded selection masters: [pad_selection_cells]"
-# the selection's AO22, OR4 and AO32 cells take four sites on either side here, in place of two.
-# Global placement ignores padding, so only the legalizer thins the selection, and with two sites
-# it packed 94 AO22x1 into 5.5 x 4.5 um above bank 0 on f748b74, where the detailed router stalled
-set_placement_padding -masters [lsort -unique [lmap cell [get_lib_cells {*/AO22x* */OR4x* */AO32x*}] {get_name $cell}]] \
-    -left 4 -right 4
 
 set block [ord::get_db_block]
 set micron [[ord::get_db_tech] getDbUnitsPerMicron]

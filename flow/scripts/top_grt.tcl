@@ -14,11 +14,6 @@ set_layers_from_config ilkn_rx
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 puts "padded selection masters: [pad_selection_cells]"
-# the selection's AO22, OR4 and AO32 cells take four sites on either side here, in place of two.
-# Global placement ignores padding, so only the legalizer thins the selection, and with two sites
-# it packed 94 AO22x1 into 5.5 x 4.5 um above bank 0 on f748b74, where the detailed router stalled
-set_placement_padding -masters [lsort -unique [lmap cell [get_lib_cells {*/AO22x* */OR4x* */AO32x*}] {get_name $cell}]] \
-    -left 4 -right 4
 
 # global route
 # M6 and M7 over the partitions carry the read buses in tracks that the plan fills to about 70%,
@@ -39,8 +34,7 @@ global_route -start_incremental
 global_route -end_incremental
 
 # repair on the routes, setup at SS and hold at FF
-# cfg_clk takes the slow latency up to its divider at FF too in a session with both corners, which
-# can only add hold buffers; scan_en stays held, as sign-off times the scan paths with it
+# scan_en stays held, as sign-off times the scan paths with it
 # hold from the configuration fields into core_clk registers is repaired with 20 ps more than the
 # specification's uncertainty: on 5729768 those paths read met here and missed at FF by 28.9 ps
 # once routed, where the strip's trunk came up to 48 ps later than estimated. The setting lasts for

@@ -10,11 +10,6 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set_layers_from_config ilkn_rx
 set_wire_rc -clock -layer M5
 puts "padded selection masters: [pad_selection_cells]"
-# the selection's AO22, OR4 and AO32 cells take four sites on either side here, in place of two.
-# Global placement ignores padding, so only the legalizer thins the selection, and with two sites
-# it packed 94 AO22x1 into 5.5 x 4.5 um above bank 0 on f748b74, where the detailed router stalled
-set_placement_padding -masters [lsort -unique [lmap cell [get_lib_cells {*/AO22x* */OR4x* */AO32x*}] {get_name $cell}]] \
-    -left 4 -right 4
 
 # global placement
 # the placer's congestion estimate counts every net's box over the notch, where no track is free, so
@@ -23,78 +18,6 @@ set_placement_padding -masters [lsort -unique [lmap cell [get_lib_cells {*/AO22x
 # the timing-driven pass keeps no repair buffers: kept from an overflow of 0.63 on, they made the
 # wire length grow 25-fold and the placement diverge once the short leg was widened
 global_placement -density 0.62 -timing_driven -keep_resize_below_overflow 0
-
-# mouth of the strip
-# the strip over the partitions opens into the short leg at its left end, between the banks, where
-# every read bus and status net turns from M4 and M6 down to the steering's selection. On d231336,
-# with the selection's AO22, AO32 and OR4 cells and the bus repeaters packed up to the leg's edge,
-# 65 of the 94 violations left after 14 detailed-routing iterations lay within x 312 to 317 um,
-# y 118 to 124 um (M2 shorts and end-of-line keep-outs at the cells' pins), and the router's last
-# iterations ran on one thread there. The leg's first 8.64 um between the banks, but for its taps, is therefore
-# kept free of cells from legalization on, so that the turning wires reach the selection over free
-# M1 to M3. The blockage is made after global placement: made in the floorplan, it held global
-# placement's overflow at 0.37 from its 400th iteration on (a trial on d231336)
-set block [ord::get_db_block]
-set micron [[ord::get_db_tech] getDbUnitsPerMicron]
-set leg_right ""
-foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    if {![$blockage isSoft] && [$box xMin] == 0 && [$box yMax] == [[$block getDieArea] yMax]} {
-        set leg_right [$box xMax]
-    }
-}
-set bank_tops {}
-set bank_bottoms {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
-    set box [$inst getBBox]
-    lappend bank_tops [$box yMax]
-    lappend bank_bottoms [$box yMin]
-}
-if {$leg_right eq "" || [llength $bank_tops] != 8} {
-    error "no notch blockage or not eight 256x128 macros to place the strip's mouth by"
-}
-# bank 0 holds the four lower macros, bank 1 the four upper ones
-set mouth_bottom [lindex [lsort -integer $bank_tops] 3]
-set mouth_top [lindex [lsort -integer $bank_bottoms] 4]
-set mouth_right [expr {$leg_right + round(8.64 * $micron)}]
-if {$mouth_top <= $mouth_bottom} {
-    error "the banks leave no row between them for the strip's mouth"
-}
-# the blockage begins right of the taps and end caps at the leg's edge, which stay in their rows:
-# over them, the legalizer's row check fails on them (DPL-0004)
-set mouth_left $leg_right
-foreach inst [$block getInsts] {
-    if {![string match TAPCELL* [[$inst getMaster] getName]]} continue
-    set box [$inst getBBox]
-    if {[$box xMax] <= $leg_right || [$box xMin] >= $mouth_right || [$box yMax] <= $mouth_bottom
-            || [$box yMin] >= $mouth_top} continue
-    set mouth_left [expr {max($mouth_left, [$box xMax])}]
-}
-if {$mouth_right - $mouth_left < round(4.32 * $micron)} {
-    error "taps stand across the strip's mouth up to x [expr {$mouth_left / double($micron)}] um"
-}
-odb::dbBlockage_create $block $mouth_left $mouth_bottom $mouth_right $mouth_top
-puts [format "strip mouth kept free of cells: x %.3f to %.3f um, y %.3f to %.3f um" \
-    [expr {$mouth_left / double($micron)}] [expr {$mouth_right / double($micron)}] \
-    [expr {$mouth_bottom / double($micron)}] [expr {$mouth_top / double($micron)}]]
-
-# global placement packs the selection up to the leg's edge; left to the legalizer, the cells in the
-# mouth went down the 4.3 um column left of bank 0, to 82 to 91% of 5 um bins between y 100 and
-# 115 um. The cells of the row between the banks are therefore spread to the right of the mouth
-# first, each keeping its place along the row in proportion
-set core_right [[$block getCoreArea] xMax]
-set scale [expr {double($core_right - $mouth_right) / ($core_right - $leg_right)}]
-set spread 0
-foreach inst [$block getInsts] {
-    if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {$y <= $mouth_bottom || $y >= $mouth_top || [$box xMin] < $leg_right} continue
-    $inst setLocation [expr {$mouth_right + round(([$box xMin] - $leg_right) * $scale)}] [$box yMin]
-    incr spread
-}
-puts "cells of the row between the banks spread right of the mouth: $spread"
 
 # scan chains
 # the top's own chains run through the core_clk flops and then the cfg_clk flops, and the

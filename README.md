@@ -21,18 +21,16 @@ The routed partition (left, 33.8 x 108 um) and the routed top of 5729768 (below)
 
 ## Status
 
-**Not signed off.** Two new runs of the top from its placement, on d231336 and on f748b74, were
-stopped in detailed routing and have no routed database, final report or sign-off run. Both
-cleared global route without overflow, and both bogged down where the steering's selection is
-densest. On d231336, 65 of 94 violations after 14 iterations lay where the strip over the
-partitions opens into the short leg. f748b74 keeps that mouth free of cells, but the spread
-moved the selection's densest cluster some 8 um to the right, over bank 0's first pair (94
-`AO22x1` cells in 5.5 x 4.5 um, 76% of the area). There, 611 of 1,135 violations were left after
-10 iterations, which had slowed to about two threads. c5efc3d pads the selection's cells by four
-sites, which brings the placed pin density back to that of 5729768; it was placed, clocked and
-globally routed without overflow (core_clk -86.9 ps of setup and -29.9 ps of hold on the
-global-route estimate); its detailed route, capped at 24 iterations, had not ended when this
-status was written (runs/top_route.rst). The figures below are still those of 5729768.
+**Not signed off.** Three new runs of the top from its placement, on d231336, f748b74 and
+c5efc3d, cleared global route without overflow and were stopped in detailed routing, so none has
+a routed database, final report or sign-off run (runs/top_route.rst). On d231336, 65 of 94
+violations after 14 iterations lay in the one tile where the strip over the partitions opens into
+the short leg, and the router's iterations slowed to one thread there. f748b74 kept that mouth
+free of cells by compressing the row between the banks, and c5efc3d also padded the selection's
+cells by four sites; both raised the density of the whole row, and their counts fell more slowly
+(1,135 after 10 iterations on f748b74, 8,670 after 3 on c5efc3d, against 267 and 2,971 on
+5729768). The mouth's blockage, the compression and the padding are taken out again, so the flow
+now places and clocks the top as d231336 did. The figures below are still those of 5729768.
 The partition is signed off: its full sign-off run on 373d6df ended in
 SIGNOFF PASS (27 checks), as on deaac4a. The top was routed again on 5729768 (the clock stage of
 880ff31 and the ECO of 5729768), with the partitions' core_clk trunk from the port and the strip's
@@ -103,15 +101,13 @@ Known weaknesses, each listed in signoff/pending or runs/:
   stay over the slew limit at SS (worst 755 ps). Taking the selection apart along the strip is an
   RTL change that these reports call for and that has not been made. A rerouting stage for the
   last violation, tried outside the flow, made new ones and stopped in DRT-1231.
-- The steering's selection packs to the legalizer's limit where global placement puts it. On
-  d231336 its densest part stood at the strip's mouth, and on f748b74, with the mouth kept free,
-  above bank 0's first pair (94 `AO22x1` cells in 5.5 x 4.5 um). Each time the detailed router's
-  iterations slowed to one or two threads there and the run was stopped before it wrote a
-  database. Global placement ignores padding, so only the legalizer thins the cluster; c5efc3d
-  pads the selection's cells by four sites in place of two. Global route does not show the
-  cluster, so its pin density is judged at placement, by a probe of pins per 5 um window that is
-  not a flow check, since its figure alone does not separate the placements that routed from the
-  one that stalled.
+- The steering's selection packs to the legalizer's limit where global placement puts it, and the
+  row between the banks holds little routing room beyond it. On d231336 the detailed router
+  slowed to one thread in the one tile where the strip opens into the short leg. Clearing that
+  tile by compressing the row (f748b74) or thinning the selection by padding (c5efc3d) raised the
+  density of the whole row and made routing worse. Global route shows none of this, and a probe
+  of pins per 5 um window at placement does not separate the placements that routed from those
+  that stalled.
 - In a session with both corners, cfg_clk's capture latency takes the other corner's delays up to
   its divider (hold at FF into the CSR's read data read -139.6 ps so, and +46.1 ps with the fast
   corner alone, on the clock stage of 301904b); the global route's repair and the ECO's swaps

@@ -82,6 +82,8 @@ ilkn_rx    c5efc3d     Placement        -41.6 ps    -42 ps        +40.2 ps      
 ilkn_rx    c5efc3d     Clock tree       -43.9 ps    -431 ps       +10.0 ps                     50,263 um2   top_route.rst
 ilkn_rx    c5efc3d     Global route     -86.9 ps    -1,980 ps     -29.9 ps    0                50,567 um2   top_route.rst
 ilkn_rx    c5efc3d     Detailed route                                                   8,670               top_route.rst (stopped)
+ilkn_rx    b691132     Placement        +31.4 ps    0             +40.2 ps                     49,709 um2   top_route.rst
+ilkn_rx    b691132+    Placement        -43.6 ps    -48 ps        +40.2 ps                     49,712 um2   top_route.rst (trial)
 =========  ==========  ===============  ==========  ============  ==========  ========  =====  ===========  ==========================
 
 The partition was placed once more on commit 15cad28 in a clean checkout, with the lanes' read

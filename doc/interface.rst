@@ -602,7 +602,9 @@ counts are the lanes' own counts, which counter_clear does not clear.
      - RO
    * - 0x080
      - CRC24_ERRORS
-     - [31:0] control words that failed CRC24
+     - [31:0] core_clk cycles in which at least one control word failed
+       CRC24, so failures in one cycle's group of words (the first four
+       active lanes of a data row, or its other lanes) count once
      - 0x00000000
      - RO
    * - 0x084

@@ -308,6 +308,12 @@ packet's non-final bursts are exactly 256 bytes (32 data words), and its final
 burst is 1 to 32 words. The words of the stream go across the active lanes in
 increasing lane order, one row at a time.
 
+In a stream slot the header alone tells a control word from a data word and
+bit 63 is not checked, so a word there with header 2'b10 and bit 63 at 0, such
+as a framing word out of place, is decoded as a control word. It ends the
+CRC24 span, nearly always fails CRC24 against its own bits 23:0, and is then
+handled by the rules for a failed control word in `Packer`_.
+
 Check codes
 -----------
 
@@ -929,7 +935,11 @@ n+1. At the line rate that pop comes four rows, about eleven core_clk cycles,
 after the diagnostic row, and the lanes' diagnostic masks must arrive within
 that time of the diagnostic word entering the levels.
 
-REQ and ACK from the far end are accepted by the same rule as ANNOUNCE.
+REQ and ACK from the far end are accepted from a control word that passes
+CRC24, or from two successive control words that carry the same field and came
+from active, not failed lanes. Unlike ANNOUNCE, the two copies may lie in
+different metaframes, and a copy held before a realignment still counts after
+it, since only a core reset clears it.
 ``tx_peer_map_req`` and ``tx_peer_map_ack`` hold until a control word that
 passes CRC24 carries the type none, or until 16 control words that pass CRC24
 have carried no REQ or ACK.

@@ -9,7 +9,9 @@ from model.ilkn.crc import CRC24_POLY, Crc24, Crc32, crc24_words, shift_bits
 from model.ilkn.rx import Decoder, LaneReceiver, Receiver, StreamWord, beats_to_packets
 from model.ilkn.scrambler import STATE_MASK, keystream
 from model.ilkn.tx import Packet, Removal, Transmitter, metaframes_needed, random_packets
-from model.ilkn.words import ControlWord, HEADER_CONTROL, eop_format
+from model.ilkn.words import (
+    ControlWord, HEADER_CONTROL, MESSAGE_ACK, MESSAGE_ANNOUNCE, MESSAGE_REQ, SKIP, SYNC, eop_format, message,
+)
 
 CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 CHECK_INPUT = b"123456789"
@@ -73,6 +75,13 @@ def per_channel(packets):
     for channel, data, error in packets:
         channels.setdefault(channel, []).append((data, error))
     return channels
+
+
+def flip_wire_bit(rows, lane, index, bit):
+    # payload bit of word index of a lane, found in rx_data through the lane's skew
+    position = index * 67 + 67 - 1 - bit + SKEW[lane]
+    cycle = position // 32
+    rows[cycle][lane] ^= 1 << (31 - position % 32)
 
 
 def run_link(packets, metaframe=256, removals=(), interleave=2, failed=None, skew=SKEW):
@@ -229,6 +238,32 @@ class LinkTest(unittest.TestCase):
         self.assertEqual(summary, [(0, 700, False), (1, 704, True), (3, 700, True), (3, 188, True)])
         self.assertIn(("peer_xoff", 0xFFFF), receiver.events)
 
+    def test_crc24_errors_count_groups_of_four(self):
+        packets = random_packets(150, 13, minimum=33, maximum=40)
+        transmitter = Transmitter(packets, 256, interleave=3, metaframes=9, first_metaframe=6)
+        rows = transmitter.rx_data(0, skew_bits=SKEW)
+        lane_words = transmitter.lane_words
+
+        # a data row with two control words in lanes 0 to 3 and one in lanes 4 to 7
+        def control_lanes(index):
+            return [lane for lane in range(8) if lane_words[lane][index].header == HEADER_CONTROL]
+
+        for index in range(6 * 256 + 3, 7 * 256 - 1):
+            lanes = control_lanes(index)
+            lower = [lane for lane in lanes if lane < 4]
+            upper = [lane for lane in lanes if lane >= 4]
+            if len(lower) >= 2 and upper:
+                break
+        else:
+            self.fail("no data row with control words in both groups")
+        for lane in lower[:2] + upper[:1]:
+            flip_wire_bit(rows, lane, index, 0)
+
+        receiver = Receiver(256)
+        receiver.run(rows)
+        self.assertEqual(len([event for event in receiver.events if event[0] == "crc24_error"]), 3)
+        self.assertEqual(receiver.decoder.crc24_errors, 2)
+
     def test_hard_failed_lane_marks_packets(self):
         packets = random_packets(80, 9)
         transmitter = Transmitter(packets, 256, metaframes=11, first_metaframe=6)
@@ -308,13 +343,18 @@ class Stream:
     def __init__(self):
         self.words = []
         self.crc = Crc24()
+        self.mf_number = 0
         self.control()
 
     def data(self, count, fill):
         for index in range(count):
             payload = (fill << 56) | index
             self.crc.update(payload)
-            self.words.append(StreamWord(0, payload, 0, 0, True, 0))
+            self.words.append(StreamWord(0, payload, 0, 0, True, self.mf_number))
+        return self
+
+    def boundary(self):
+        self.mf_number += 1
         return self
 
     def control(self, bad=False, **fields):
@@ -322,12 +362,19 @@ class Stream:
         self.crc.update(word.pack())
         word.crc = self.crc.value() ^ int(bad)
         self.crc = Crc24()
-        self.words.append(StreamWord(1, word.pack(), 0, 0, True, 0))
+        self.words.append(StreamWord(1, word.pack(), 0, 0, True, self.mf_number))
+        return self
+
+    def framing(self, payload):
+        self.crc = Crc24()
+        self.words.append(StreamWord(1, payload, 0, 0, True, self.mf_number))
         return self
 
     def beats(self):
         receiver = Receiver(64)
+        receiver.mask = 0xFF
         decoder = Decoder(receiver)
+        self.decoder = decoder
         for word in self.words:
             if word is None:
                 decoder.break_stream()
@@ -378,6 +425,22 @@ class PackerTest(unittest.TestCase):
         stream.control(burst=1, channel=3).control(bad=True)
         self.assertEqual(stream.beats(), OPEN_8_BEATS + [(0, 1, 31, 3, 1)])
 
+    def test_framing_word_in_stream_slot_is_a_failed_control_word(self):
+        # a skip word reads as idle, so the burst before it ends and nothing opens
+        stream = Stream().control(burst=1, sop=1, channel=1).data(6, 0x11).framing(SKIP)
+        stream.control(burst=1, sop=1, channel=0).data(4, 0x01).control(eop=LAST_BYTE)
+        self.assertEqual(stream.beats(), [(1, 0, 0, 1, 0), (0, 1, 16, 1, 1), (1, 1, 0, 0, 0)])
+        self.assertEqual(stream.decoder.crc24_errors, 1)
+        self.assertFalse([event for event in stream.decoder.receiver.events if event[0] == "protocol_error"])
+
+        # a sync word reads as a burst with SOP on channel 0xF6, taken under channel 6 with the error
+        stream = Stream().control(burst=1, sop=1, channel=1).data(6, 0x11).framing(SYNC)
+        stream.data(3, 0x61).control(eop=LAST_BYTE)
+        self.assertEqual(stream.beats(), [(1, 0, 0, 1, 0), (0, 1, 16, 1, 1), (1, 1, 8, 6, 1)])
+        self.assertEqual(stream.decoder.crc24_errors, 1)
+        events = stream.decoder.receiver.events
+        self.assertIn(("peer_xoff", 0xFFFF), events)
+        self.assertFalse([event for event in events if event[0] in ("protocol_error", "peer_map")])
 
     def test_realignment_fails_next_control_word(self):
         # the gap ends on a control word, so the span of the word after it is whole, yet it fails
@@ -392,6 +455,49 @@ class PackerTest(unittest.TestCase):
         expected = [(1, 0, 0, 1, 0)] + [(0, 0, 0, 1, 0)] * 7
         expected += [(1, 0, 0, 2, 0), (0, 0, 0, 2, 0), (0, 1, 16, 2, 1), (0, 1, 31, 1, 1), (1, 1, 16, 1, 0)]
         self.assertEqual(stream.beats(), expected)
+
+
+REQ_5 = message(MESSAGE_REQ, 5)
+ACK_2 = message(MESSAGE_ACK, 2)
+ANNOUNCE_6 = message(MESSAGE_ANNOUNCE, 6, 3)
+
+
+class PeerMessageTest(unittest.TestCase):
+    def events(self, stream, kind):
+        stream.beats()
+        return [event[1:] for event in stream.decoder.receiver.events if event[0] == kind]
+
+    def test_req_and_ack_taken_from_two_agreeing_copies(self):
+        # one failed copy is not enough, and a second one agrees with the first
+        stream = Stream().control(bad=True, message=REQ_5)
+        self.assertEqual(self.events(stream, "peer_map"), [])
+        stream.control(bad=True, message=REQ_5)
+        self.assertEqual(self.events(stream, "peer_map"), [(MESSAGE_REQ, 5)])
+
+        # the copy before is the last control word whatever its CRC24, here a failed REQ
+        stream = Stream().control(bad=True, message=ACK_2).control(bad=True, message=REQ_5)
+        stream.control(bad=True, message=ACK_2)
+        self.assertEqual(self.events(stream, "peer_map"), [])
+        stream.control(bad=True, message=ACK_2)
+        self.assertEqual(self.events(stream, "peer_map"), [(MESSAGE_ACK, 2)])
+
+        # unlike ANNOUNCE copies, REQ and ACK copies may lie in two metaframes
+        stream = Stream().control(bad=True, message=ACK_2).boundary().control(bad=True, message=ACK_2)
+        self.assertEqual(self.events(stream, "peer_map"), [(MESSAGE_ACK, 2)])
+        stream = Stream().control(bad=True, message=ANNOUNCE_6).boundary().control(bad=True, message=ANNOUNCE_6)
+        self.assertEqual(self.events(stream, "armed"), [])
+        stream.control(bad=True, message=ANNOUNCE_6)
+        self.assertEqual(self.events(stream, "armed"), [(1, 6, 4)])
+
+        # a realignment keeps the REQ copy and drops the ANNOUNCE copy
+        stream = Stream().control(bad=True, message=REQ_5)
+        stream.words.append(None)
+        stream.control(message=REQ_5)
+        self.assertEqual(self.events(stream, "peer_map"), [(MESSAGE_REQ, 5)])
+        stream = Stream().control(bad=True, message=ANNOUNCE_6)
+        stream.words.append(None)
+        stream.control(message=ANNOUNCE_6)
+        self.assertEqual(self.events(stream, "armed"), [])
 
 
 def run_small_link(packets, **options):

@@ -633,10 +633,11 @@ module ilkn_rx_tb;
     // corruption after the crc, so the receiver sees a crc24 failure
     if (override_words > 0) override_words--;
     if ((corrupt_next != 0 || corrupt_header != 0) && burst) begin
-      // a flipped type, channel or control bit can send the burst elsewhere or drop it as data outside a burst
-      lossy = corrupt_header != 0 || corrupt_next[63] || corrupt_next[62] || corrupt_next[35:32] != 0;
+      // a flipped header, type or channel bit can send the burst elsewhere or drop it as data outside a burst
+      // bit 63 is not checked, so with bit 63 flipped the word still ends its span and the next control word passes
+      lossy = corrupt_header != 0 || corrupt_next[62] || corrupt_next[35:32] != 0;
       word ^= corrupt_next;
-      corrupt_tail = corrupt_header != 0 || corrupt_next[63] || corrupt_next == 64'hFFFF_FFFF_FFFF_FFFF;
+      corrupt_tail = corrupt_header != 0 || corrupt_next == 64'hFFFF_FFFF_FFFF_FFFF;
       corrupt_next = 64'h0;
       header_flip = corrupt_header;
       corrupt_header = 2'b00;
@@ -2630,7 +2631,7 @@ module ilkn_rx_tb;
 
     // one bit in each field of a burst control word
     bits = '{62, 61, 60, 59, 58, 57, 56, 55, 47, 40, 39, 36, 32, 31, 29, 27, 24, 23, 12, 0, 63};
-    foreach (bits[k]) corrupt_and_check(64'h1 << bits[k], 2'b00, $sformatf("bit %0d", bits[k]), bits[k] != 63);
+    foreach (bits[k]) corrupt_and_check(64'h1 << bits[k], 2'b00, $sformatf("bit %0d", bits[k]), 1'b1);
     corrupt_and_check(64'h0, 2'b01, "header bit 64", 1'b0);
     corrupt_and_check(64'h0, 2'b10, "header bit 65", 1'b0);
     corrupt_and_check(64'hFFFF_FFFF_FFFF_FFFF, 2'b00, "inversion bit 66", 1'b0);

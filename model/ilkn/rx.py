@@ -223,7 +223,9 @@ class Decoder:
         self.peer_xoff = ALL_XOFF
         self.crc24_errors = 0
         self.crc24_passes = 0
+        self.group_failed = False
         self.previous_message = None
+        self.previous_announce = None
         self.peer_map = (MESSAGE_NONE, 0)
         self.peer_quiet = 0
 
@@ -238,19 +240,29 @@ class Decoder:
             self.peer_xoff = value
             self.event("peer_xoff", value)
 
+    def group(self, words):
+        # CRC24_ERRORS adds one for a group of four words, however many of its control words fail
+        self.group_failed = False
+        for word in words:
+            self.decode(word)
+        if self.group_failed:
+            self.crc24_errors += 1
+
     def word(self, word):
+        self.group([word])
+
+    def decode(self, word):
+        # bit 63 is not checked, so a framing word in a stream slot is decoded as a control word
         if word.control and not word.error:
-            if word.payload >> 63:
-                self.control_word(word)
-                return
-            self.protocol_error("framing word in a data slot")
+            self.control_word(word)
+            return
         self.crc.update(word.payload)
         if self.burst is None:
             if self.started:
                 self.protocol_error("data word outside a burst")
             return
         self.burst.words.append(word.payload)
-        if word.error or word.control:
+        if word.error:
             self.burst.error_word = True
 
     def emit(self, channel, data, eop, empty, error):
@@ -326,6 +338,10 @@ class Decoder:
         # the decoder is not told which rows were lost, so only the next control word is failed
         self.realigned = True
 
+        # rx_lane_map drops its copy of the last message while the lanes are not aligned, and
+        # rx_ctrl_decode keeps its own until a core reset
+        self.previous_announce = None
+
     def control_word(self, word):
         payload = word.payload
         self.crc.update(payload & ~0xFFFFFF)
@@ -340,7 +356,8 @@ class Decoder:
             self.started = True
             if fields.burst:
                 self.open_burst(fields.channel, fields.sop, not fields.sop)
-            self.previous_message = (fields.message, word.slot_ok, word.mf_number)
+            self.previous_message = (fields.message, word.slot_ok)
+            self.previous_announce = (fields.message, word.slot_ok, word.mf_number)
             return
         self.started = True
 
@@ -351,7 +368,7 @@ class Decoder:
             if fields.burst:
                 self.open_burst(fields.channel, fields.sop, False)
         else:
-            self.crc24_errors += 1
+            self.group_failed = True
             self.event("crc24_error", word.mf_number)
             self.close_burst(fields.eop, False)
             for packet in self.packets.values():
@@ -363,19 +380,25 @@ class Decoder:
 
     def message(self, value, passed, word):
         kind, lane, countdown = message_fields(value)
-        previous, previous_ok, previous_metaframe = self.previous_message or (None, False, None)
-        self.previous_message = (value, word.slot_ok, word.mf_number)
 
-        if kind == MESSAGE_ANNOUNCE:
-            two_copies = previous == value and previous_ok and word.slot_ok and previous_metaframe == word.mf_number
-            if passed or two_copies:
-                self.receiver.announce(lane, countdown, word.mf_number)
+        # two successive control words agree when both came from good slots and carry the same
+        # field, whatever their CRC24 result. two copies of an ANNOUNCE must also share a metaframe.
+        previous, previous_ok = self.previous_message or (None, False)
+        agrees = previous == value and previous_ok and word.slot_ok
+        self.previous_message = (value, word.slot_ok)
 
-        if not passed:
-            return
-        if kind in (MESSAGE_REQ, MESSAGE_ACK):
+        previous, previous_ok, previous_metaframe = self.previous_announce or (None, False, None)
+        announce_agrees = previous == value and previous_ok and word.slot_ok and previous_metaframe == word.mf_number
+        self.previous_announce = (value, word.slot_ok, word.mf_number)
+
+        if kind == MESSAGE_ANNOUNCE and (passed or announce_agrees):
+            self.receiver.announce(lane, countdown, word.mf_number)
+
+        if kind in (MESSAGE_REQ, MESSAGE_ACK) and (passed or agrees):
             self.peer_quiet = 0
             self.set_peer_map((kind, lane))
+        elif not passed:
+            return
         elif kind == MESSAGE_NONE:
             self.set_peer_map((MESSAGE_NONE, 0))
         else:
@@ -523,15 +546,19 @@ class Receiver:
 
         if failed & {lane for lane in range(self.lanes) if (self.mask >> lane) & 1}:
             self.decoder.set_peer_xoff(ALL_XOFF)
+        words = []
         for lane in range(self.lanes):
             if not (self.mask >> lane) & 1:
                 continue
             if lane in failed:
-                word = StreamWord(0, 0, 1, lane, False, mf_number)
+                words.append(StreamWord(0, 0, 1, lane, False, mf_number))
             else:
                 source = row[lane]
-                word = StreamWord(source.control, source.payload, 0, lane, True, mf_number)
-            self.decoder.word(word)
+                words.append(StreamWord(source.control, source.payload, 0, lane, True, mf_number))
+
+        # the first four words of the row take one core_clk cycle and the rest the next
+        for start in range(0, len(words), 4):
+            self.decoder.group(words[start:start + 4])
         return None
 
     def check_mask(self, row, mf_number, failed):

@@ -95,7 +95,3 @@ class ControlWord:
             message=(payload >> 24) & 0xFF,
             crc=payload & 0xFFFFFF,
         )
-
-
-def is_control_payload(header, payload):
-    return header == HEADER_CONTROL and (payload >> 63) & 1 == 1

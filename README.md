@@ -128,8 +128,13 @@ Known weaknesses, each listed in signoff/pending or runs/:
   the last run made with it.
 - The top's four own scan chains end on a `scan_out` net with two drivers in databases stitched
   before 0083437; the final stage removes the dead tie, and stitching now does so itself.
-- A control-slot word whose payload bit 63 is 0 is decoded as a control word by the RTL and as
-  a data word with an error by the reference model; the specification does not decide it.
+- A stream word with header 2'b10 and payload bit 63 at 0 (a framing word out of place) is
+  decoded as a control word that nearly always fails CRC24, and is not flagged as a framing
+  error. The specification now states this rule of the frozen RTL, as it does the RTL's
+  CRC24_ERRORS count (one a core_clk cycle, however many control words of the cycle failed) and
+  its acceptance of REQ and ACK from two agreeing copies in different metaframes, across a
+  realignment. The reference model follows all three, and no bench run sends two failures in one
+  cycle.
 - The partition has no shift-mode timing view, so shift through the partitions is not timed at
   the top.
 

@@ -1,6 +1,6 @@
 # usage, from a check script:
 #   LEVEL=ilkn_lane|ilkn_rx ODB=path [SPEF=path] [ESTIMATE=placement|global_routing] [CORNER=SS|FF] in openroad
-#   LEVEL=hierarchy TOP_NETLIST LANE_NETLIST TOP_SPEF LANE_SPEF [CORNER=SS|FF] in sta
+#   LEVEL=hierarchy TOP_NETLIST LANE_NETLIST TOP_SPEF LANE_SPEF [CORNER=SS|FF] [MODE=func|shift] in sta
 set failed 0
 
 proc judge {passed item figure} {
@@ -63,6 +63,7 @@ proc unannotated {} {
 
 set level [setting LEVEL ""]
 set corner [setting CORNER SS]
+set mode [setting MODE func]
 set kit $::env(FLOW_HOME)/platforms/asap7
 set root [file normalize [file join [file dirname [info script]] ..]]
 if {$level ni {ilkn_lane ilkn_rx hierarchy}} {
@@ -71,6 +72,14 @@ if {$level ni {ilkn_lane ilkn_rx hierarchy}} {
 }
 if {$corner ni {SS FF}} {
     judge 0 arguments "CORNER is '$corner', SS or FF expected"
+    finish
+}
+if {$mode ni {func shift}} {
+    judge 0 arguments "MODE is '$mode', func or shift expected"
+    finish
+}
+if {$level ne "hierarchy" && $mode ne "func"} {
+    judge 0 arguments "MODE $mode applies to LEVEL hierarchy only, $level is timed in func mode"
     finish
 }
 set lane_view [dict get {SS slow FF fast} $corner]
@@ -83,8 +92,32 @@ if {[info commands suppress_message] eq ""} {
         suppress_msg $id
     }
 }
+
+# the sequential libraries are read from copies without the condition on the clock gate's falling
+# arc, as signoff reads them. While scan_en holds the gate open that condition is true, and the timer
+# then drops the unconditional arc beside it, which alone carries the rising edge
+rename read_liberty read_kit_liberty
+proc read_liberty {path} {
+    if {![string match *_SEQ_* [file tail $path]]} {
+        return [read_kit_liberty $path]
+    }
+    set file [open $path]
+    set text [read $file]
+    close $file
+    if {![regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]} {
+        judge 0 libraries "$path has no clock gate arc with the condition to remove"
+        finish
+    }
+    set copy [file tempfile name .lib]
+    puts -nonewline $copy $text
+    close $copy
+    read_kit_liberty $name
+    file delete $name
+}
 set ::env(LIB_CORNER) $corner
 source $root/flow/scripts/load.tcl
+rename read_liberty {}
+rename read_kit_liberty read_liberty
 if {$level ne "ilkn_lane"} {
     read_liberty $kit/lib/NLDM/fakeram_256x128.lib
     read_liberty $kit/lib/NLDM/fakeram7_256x34.lib
@@ -181,12 +214,12 @@ if {$level eq "hierarchy"} {
         read_spef -path $partition $lane_spef
     }
     set parasitics "from $top_spef, and $lane_spef for [join $partitions {, }]"
-    set design "$top_netlist with $lane_netlist at $corner, parasitics $parasitics"
+    set design "$top_netlist with $lane_netlist at $corner in $mode mode, parasitics $parasitics"
 }
 
-# func mode with the built trees
+# the mode's constraints with the built trees
 set ::clock_tree_built 1
-read_sdc $root/constraints/[expr {$level eq "hierarchy" ? "ilkn_rx" : $level}].func.sdc
+read_sdc $root/constraints/[expr {$level eq "hierarchy" ? "ilkn_rx" : $level}].$mode.sdc
 if {[string match from* $parasitics]} {
     set bare [unannotated]
     judge [expr {[llength $bare] == 0}] parasitics "[llength $bare] drivers of loaded nets without parasitics[examples $bare], $parasitics"

@@ -16,7 +16,8 @@ FLAT = TOP_NETLIST=$(METRICS_TOP_NETLIST) LANE_NETLIST=$(METRICS_LANE_NETLIST) \
 
 .PHONY: check-clocks-lane check-clocks-top check-clocks-hierarchy check-clocks \
         check-gray-skew-lane check-gray-skew-hierarchy check-gray-skew \
-        check-flat-timing-slow check-flat-timing-fast check-flat-timing metrics \
+        check-flat-timing-slow check-flat-timing-fast check-flat-timing-shift-slow check-flat-timing-shift-fast \
+        check-flat-timing metrics \
         check-clocks-demo check-clocks-demo-spef check-gray-skew-demo check-flat-timing-demo \
         check-utilization-demo check-channel-demo metrics-demo
 
@@ -41,14 +42,20 @@ check-gray-skew-hierarchy:
 
 check-gray-skew: check-gray-skew-lane check-gray-skew-hierarchy
 
-# setup and hold across the levels
+# setup and hold across the levels, in each mode
 check-flat-timing-slow:
-	CORNER=SS $(FLAT) $(METRICS_STA) scripts/check_flat_timing.tcl
+	CORNER=SS MODE=func $(FLAT) $(METRICS_STA) scripts/check_flat_timing.tcl
 
 check-flat-timing-fast:
-	CORNER=FF $(FLAT) $(METRICS_STA) scripts/check_flat_timing.tcl
+	CORNER=FF MODE=func $(FLAT) $(METRICS_STA) scripts/check_flat_timing.tcl
 
-check-flat-timing: check-flat-timing-slow check-flat-timing-fast
+check-flat-timing-shift-slow:
+	CORNER=SS MODE=shift $(FLAT) $(METRICS_STA) scripts/check_flat_timing.tcl
+
+check-flat-timing-shift-fast:
+	CORNER=FF MODE=shift $(FLAT) $(METRICS_STA) scripts/check_flat_timing.tcl
+
+check-flat-timing: check-flat-timing-slow check-flat-timing-fast check-flat-timing-shift-slow check-flat-timing-shift-fast
 
 metrics: check-clocks check-gray-skew check-flat-timing
 
@@ -78,7 +85,17 @@ check-gray-skew-demo:
 check-flat-timing-demo:
 	mkdir -p $(METRICS_DEMO)
 	scripts/expect_failure.sh "parasitics" $(METRICS_DEMO)/flat_no_spef.log \
-	    env CORNER=SS $(FLAT) LANE_SPEF= $(METRICS_STA) scripts/check_flat_timing.tcl
+	    env CORNER=SS MODE=func $(FLAT) LANE_SPEF= $(METRICS_STA) scripts/check_flat_timing.tcl
+	GOOD_NETLIST=$(METRICS_TOP_NETLIST) BAD_NETLIST=$(METRICS_DEMO)/ilkn_rx_scan_clock_open.v \
+	    $(METRICS_STA) tests/cases/flat_scan_clock_open.tcl >$(METRICS_DEMO)/scan_clock_open_case.log
+	scripts/expect_failure.sh "clocks" $(METRICS_DEMO)/flat_scan_clock_open.log \
+	    env CORNER=SS MODE=shift $(FLAT) TOP_NETLIST=$(METRICS_DEMO)/ilkn_rx_scan_clock_open.v \
+	    $(METRICS_STA) scripts/check_flat_timing.tcl
+	GOOD_NETLIST=$(METRICS_TOP_NETLIST) BAD_NETLIST=$(METRICS_DEMO)/ilkn_rx_chain_join_open.v \
+	    $(METRICS_STA) tests/cases/flat_chain_join_open.tcl >$(METRICS_DEMO)/chain_join_open_case.log
+	scripts/expect_failure.sh "endpoints" $(METRICS_DEMO)/flat_chain_join_open.log \
+	    env CORNER=SS MODE=shift $(FLAT) TOP_NETLIST=$(METRICS_DEMO)/ilkn_rx_chain_join_open.v \
+	    $(METRICS_STA) scripts/check_flat_timing.tcl
 
 # utilization and channels are judged by check_floorplan.tcl on the placed databases
 check-utilization-demo:

@@ -63,7 +63,7 @@ or a failing test, given in its commit.
 | Partition | routed without a violation, GDS, abstract LEF and one Liberty view per corner; SIGNOFF PASS, 27 checks (373d6df; 26 on deaac4a, runs/lane_route.rst) |
 | Top | routed on 5729768 (placement of 6b05431): trees short leg 552.5 ps, partitions 567.3 ps, cfg_clk 561.9 ps at placement estimates; global route without overflow; detailed route of 24 iterations with 1 violation; ECO of 850 threshold-voltage swaps; on the extracted routes at SS core_clk +0.5 ps, cfg_clk +116.8 ps, hold +6.7 ps (runs/top_route.rst) |
 | Full sign-off of the top | run on 5729768 with the bench of 1478234: SIGNOFF FAIL, 25 checks passed; the failure is drc's stale pending row (the deck found nothing on the windows it ran; the row is now removed), and routing, slack, electrical and record are open in signoff/pending (runs/top_route.rst) |
-| CI | `bash .ci/run` passed from a clean clone of 5e6f00f with an empty HOME and an empty `build/`, 15 of 15 steps in 1,606 s |
+| CI | `bash .ci/run` passed from a clean clone of 38f094a with an empty HOME and an empty `build/`, 15 of 15 steps in 1,986 s |
 
 ## Targets and results
 
@@ -135,8 +135,13 @@ Known weaknesses, each listed in signoff/pending or runs/:
   its acceptance of REQ and ACK from two agreeing copies in different metaframes, across a
   realignment. The reference model follows all three, and no bench run sends two failures in one
   cycle.
-- The partition has no shift-mode timing view, so shift through the partitions is not timed at
-  the top.
+- The partition has no shift-mode timing view, and sign-off takes one view of a macro for each
+  corner, not for each mode, so the top's sign-off does not time shift through the partitions.
+  The flat timing check does (`make check-flat-timing-shift-slow`): on 5729768's routed files
+  shift hold misses by 200.9 ps at SS on the partitions' outputs into the strip's registers, whose
+  functional inputs the kit's scan flops check in shift too, and by 126.0 ps at the lockup latches
+  of the chain joins, which the top's core_clk tree clocks at about 775 ps, after the partitions'
+  own trees clock the chain ends (470 to 630 ps at SS).
 
 ## Layout of the repository
 

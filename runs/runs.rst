@@ -87,6 +87,9 @@ ilkn_rx    b691132+    Placement        -43.6 ps    -48 ps        +40.2 ps      
 ilkn_rx    2dc630f     Placement        -16.8 ps    -17 ps        +40.2 ps                     49,712 um2   top_route.rst
 ilkn_rx    2dc630f     Clock tree       +1.3 ps     0             +2.5 ps                      50,265 um2   top_route.rst
 ilkn_rx    2dc630f     Global route     -605.2 ps   -22,972 ps    -18.1 ps    0                50,674 um2   top_route.rst
+ilkn_rx    2dc630f     Detailed route                                                   17,369              top_route.rst (stopped)
+ilkn_rx    b691132     Clock tree       +21.8 ps    0             +9.6 ps                      50,254 um2   top_route.rst
+ilkn_rx    b691132     Global route     -41.4 ps    -1,123 ps     -1.4 ps     0                50,515 um2   top_route.rst
 =========  ==========  ===============  ==========  ============  ==========  ========  =====  ===========  ==========================
 
 The partition was placed once more on commit 15cad28 in a clean checkout, with the lanes' read

@@ -19,60 +19,10 @@ puts "padded selection masters: [pad_selection_cells]"
 # wire length grow 25-fold and the placement diverge once the short leg was widened
 global_placement -density 0.62 -timing_driven -keep_resize_below_overflow 0
 
-# the strip's mouth
-# the strip over the partitions opens into the short leg at its left end, in the row between the
-# banks, where every read bus and status net turns down to the steering's selection. On d231336,
-# 65 of the 94 violations left after 14 detailed-routing iterations lay within x 312 to 317 um and
-# y 118 to 124 um, among AO22, AO32 and OR4 cells of the selection and bus repeaters packed up to
-# the leg's edge, and the router's last iterations ran on one thread there. That spot alone, the
-# leg's first 8.64 um from its edge (right of the taps) and the row's height from 4.32 to 12.96 um
-# above the partitions, is kept free of cells from legalization on. Wider blockages failed: made in
-# the floorplan, global placement's overflow stayed at 0.37; over the row's whole height with the
-# row compressed to the right (f748b74), the whole row grew denser and routing fell more slowly.
-# On b691132 this spot, placed beside the stock flow, took the mouth's 5 um tile from 49% to 34%
-# and the next from 46% to 52%
-set block [ord::get_db_block]
-set micron [[ord::get_db_tech] getDbUnitsPerMicron]
-set leg_right ""
-foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    if {![$blockage isSoft] && [$box xMin] == 0 && [$box yMax] == [[$block getDieArea] yMax]} {
-        set leg_right [$box xMax]
-    }
-}
-set partition_top ""
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "ilkn_lane"} {
-        set partition_top [[$inst getBBox] yMax]
-    }
-}
-if {$leg_right eq "" || $partition_top eq ""} {
-    error "no notch blockage or no partition to place the strip's mouth by"
-}
-set spot_right [expr {$leg_right + round(8.64 * $micron)}]
-set spot_bottom [expr {$partition_top + round(4.32 * $micron)}]
-set spot_top [expr {$partition_top + round(12.96 * $micron)}]
-# the blockage begins right of the taps and end caps at the leg's edge, which stay in their rows:
-# over them, the legalizer's row check fails on them (DPL-0004)
-set spot_left $leg_right
-foreach inst [$block getInsts] {
-    if {![string match TAPCELL* [[$inst getMaster] getName]]} continue
-    set box [$inst getBBox]
-    if {[$box xMax] <= $leg_right || [$box xMin] >= $spot_right || [$box yMax] <= $spot_bottom
-            || [$box yMin] >= $spot_top} continue
-    set spot_left [expr {max($spot_left, [$box xMax])}]
-}
-if {$spot_right - $spot_left < round(4.32 * $micron)} {
-    error "taps stand across the strip's mouth up to x [expr {$spot_left / double($micron)}] um"
-}
-odb::dbBlockage_create $block $spot_left $spot_bottom $spot_right $spot_top
-puts [format "strip mouth kept free of cells: x %.3f to %.3f um, y %.3f to %.3f um" \
-    [expr {$spot_left / double($micron)}] [expr {$spot_right / double($micron)}] \
-    [expr {$spot_bottom / double($micron)}] [expr {$spot_top / double($micron)}]]
-
 # scan chains
 # the top's own chains run through the core_clk flops and then the cfg_clk flops, and the
 # partitions' chains are joined lane to lane
+set block [ord::get_db_block]
 stitch_scan_chains $block {core_clk cfg_clk} 4 4
 foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
     if {![[[$iterm getInst] getMaster] isBlock]} {
@@ -95,6 +45,7 @@ read_sdc constraints/ilkn_rx.func.sdc
 # SS), and on 5729768 repair left 134 read-bus bits of the nearer lanes, within its wire bound,
 # unbuffered from the pin to the selection's nine AO22 inputs, which they reached with up to 755 ps
 # of slew once routed (limit 320)
+set micron [[ord::get_db_tech] getDbUnitsPerMicron]
 set partition_buffers 0
 foreach lane {0 1 2 3 4 5 6 7} {
     foreach pin [get_pins -quiet [list u_lane$lane/rd_data* u_lane$lane/lane_*]] {

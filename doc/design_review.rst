@@ -78,9 +78,10 @@ First review
        flow-control bits reach ``tx_peer_xoff``
      - serious
      - On a CRC24 failure the bursts before and after are flagged, the open
-       packet is closed with the error flag, the word's flow-control,
-       reset-calendar and lane-map fields are not used, and occupancy follows
-       the stored sideband channel
+       packet is closed with the error flag, the word's flow-control and
+       reset-calendar fields are not used, its lane-map field counts only as
+       one of two agreeing copies, and occupancy follows the stored sideband
+       channel
      - ``protocol_errors`` (a bit error in each field of a control word)
    * - R7
      - Asynchronously reset registers have no ASAP7 scan twin, and with

@@ -712,8 +712,9 @@ Rules for bursts and errors:
   channel with an open packet gets the sticky error, which is delivered on
   that packet's EOP beat and then cleared. The burst after the failed word is
   taken with the channel and SOP that the failed word names and gets the
-  sticky error. The failed word's flow-control, reset-calendar and lane-map
-  fields are not used.
+  sticky error. The failed word's flow-control and reset-calendar fields are
+  not used, and its lane-map field counts only as one of two agreeing copies
+  (see `Removal of a lane`_).
 * A burst without SOP on a channel with no open packet is delivered as a
   packet whose first beat carries ``pkt_sop``, with the sticky error. A burst
   with SOP on a channel whose packet is open first closes that packet with a
@@ -756,10 +757,13 @@ remaining bursts were all lost stays open until the next SOP on its channel,
 which closes it with a one-byte EOP beat and ``pkt_error``.
 
 The first alignment after a core reset is not a realignment, and its first
-control word is checked as usual. The pulse goes straight to rx_crc24. An
-alignment takes more than ten cycles and a row needs at most five from its pop
-to rx_crc24, so the pulse arrives after the last group before the gap and at
-least four cycles before the first group after it.
+control word is checked as usual. Its span starts at the first data row after
+the alignment, so it passes CRC24 only when the far end's previous control word
+was the last word before that row. Otherwise it is a failed control word under
+the rules above and counts in CRC24_ERRORS. The pulse goes straight to
+rx_crc24. An alignment takes more than ten cycles and a row needs at most five
+from its pop to rx_crc24, so the pulse arrives after the last group before the
+gap and at least four cycles before the first group after it.
 
 Receive buffer
 --------------
@@ -942,7 +946,8 @@ different metaframes, and a copy held before a realignment still counts after
 it, since only a core reset clears it.
 ``tx_peer_map_req`` and ``tx_peer_map_ack`` hold until a control word that
 passes CRC24 carries the type none, or until 16 control words that pass CRC24
-have carried no REQ or ACK.
+have carried no REQ or ACK. ``tx_peer_map_lane`` keeps the lane of the last
+REQ or ACK after both fall.
 
 Lanes are removed one at a time. A request starts only while the lanes are
 aligned, nothing is armed and more than MIN_LANES lanes are active. It names
@@ -981,7 +986,10 @@ second review of the plan added cases. The following rules were decided:
 5. On any CRC24 failure, every channel with an open packet gets a sticky
    error, delivered on that packet's EOP beat and then cleared. The bursts
    before and after the failed word are flagged as well, and the failed word's
-   flow-control, reset-calendar and lane-map fields are not used.
+   flow-control and reset-calendar fields are not used. Its lane-map field is
+   used only as one of two agreeing copies of a REQ, ACK or ANNOUNCE, so on
+   its own a failed word neither changes ``tx_peer_map_req`` or
+   ``tx_peer_map_ack`` nor arms a switch.
 6. ``tx_peer_xoff`` is all ones after reset and from any CRC24 failure or
    hard lane failure until a control word passes CRC24.
 

@@ -10,7 +10,8 @@ from model.ilkn.rx import Decoder, LaneReceiver, Receiver, StreamWord, beats_to_
 from model.ilkn.scrambler import STATE_MASK, keystream
 from model.ilkn.tx import Packet, Removal, Transmitter, metaframes_needed, random_packets
 from model.ilkn.words import (
-    ControlWord, HEADER_CONTROL, MESSAGE_ACK, MESSAGE_ANNOUNCE, MESSAGE_REQ, SKIP, SYNC, eop_format, message,
+    ControlWord, HEADER_CONTROL, MESSAGE_ACK, MESSAGE_ANNOUNCE, MESSAGE_NONE, MESSAGE_REQ, SKIP, SYNC, eop_format,
+    message,
 )
 
 CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
@@ -498,6 +499,38 @@ class PeerMessageTest(unittest.TestCase):
         stream.words.append(None)
         stream.control(message=ANNOUNCE_6)
         self.assertEqual(self.events(stream, "armed"), [])
+
+    def test_first_control_word_checked_as_usual(self):
+        # the lanes were aligned just after a control word, so the first one passes and is used
+        stream = Stream().control(burst=1, sop=1, channel=3, xoff=0x00F0, message=REQ_5)
+        del stream.words[0]
+        self.assertEqual(self.events(stream, "peer_xoff"), [(0x00F0,)])
+        self.assertEqual(self.events(stream, "peer_map"), [(MESSAGE_REQ, 5)])
+        stream = Stream().control(message=ANNOUNCE_6)
+        del stream.words[0]
+        self.assertEqual(self.events(stream, "armed"), [(0, 6, 3)])
+
+        # aligned inside a burst, the first span is cut and the word is a failed control word
+        stream = Stream().data(8, 0x71).control(burst=1, sop=1, channel=3, xoff=0x0F0F, message=REQ_5)
+        del stream.words[:4]
+        stream.data(4, 0x31).control(eop=LAST_BYTE)
+        self.assertEqual(stream.beats(), [(1, 1, 0, 3, 1)])
+        self.assertEqual(stream.decoder.crc24_errors, 1)
+        events = [event for event in stream.decoder.receiver.events
+                  if event[0] in ("peer_xoff", "peer_map", "protocol_error")]
+        self.assertEqual(events, [("peer_xoff", 0)])
+
+    def test_peer_lane_kept_after_none(self):
+        stream = Stream().control(message=REQ_5).control(message=message(MESSAGE_NONE))
+        self.assertEqual(self.events(stream, "peer_map"), [(MESSAGE_REQ, 5), (MESSAGE_NONE, 5)])
+
+        # 16 words that pass CRC24 without REQ or ACK end the ACK too
+        stream = Stream().control(message=ACK_2)
+        for _ in range(15):
+            stream.control(message=ANNOUNCE_6)
+        self.assertEqual(self.events(stream, "peer_map"), [(MESSAGE_ACK, 2)])
+        stream.control(message=ANNOUNCE_6)
+        self.assertEqual(self.events(stream, "peer_map"), [(MESSAGE_ACK, 2), (MESSAGE_NONE, 2)])
 
 
 def run_small_link(packets, **options):

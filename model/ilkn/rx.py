@@ -348,17 +348,10 @@ class Decoder:
         passed = self.crc.value() == payload & 0xFFFFFF and not self.realigned
         self.crc = Crc24()
         fields = ControlWord.unpack(payload)
-        realigned = self.realigned
         self.realigned = False
 
-        if not self.started and not realigned:
-            # the burst before alignment is unknown, so only SOP and channel are taken
-            self.started = True
-            if fields.burst:
-                self.open_burst(fields.channel, fields.sop, not fields.sop)
-            self.previous_message = (fields.message, word.slot_ok)
-            self.previous_announce = (fields.message, word.slot_ok, word.mf_number)
-            return
+        # a burst that began before the first alignment has lost its SOP, which is no protocol error
+        first = not self.started
         self.started = True
 
         if passed:
@@ -366,7 +359,7 @@ class Decoder:
             self.close_burst(fields.eop, True)
             self.set_peer_xoff(fields.xoff)
             if fields.burst:
-                self.open_burst(fields.channel, fields.sop, False)
+                self.open_burst(fields.channel, fields.sop, first and not fields.sop)
         else:
             self.group_failed = True
             self.event("crc24_error", word.mf_number)
@@ -394,17 +387,18 @@ class Decoder:
         if kind == MESSAGE_ANNOUNCE and (passed or announce_agrees):
             self.receiver.announce(lane, countdown, word.mf_number)
 
+        # the lane of the last REQ or ACK stays after both levels fall
         if kind in (MESSAGE_REQ, MESSAGE_ACK) and (passed or agrees):
             self.peer_quiet = 0
             self.set_peer_map((kind, lane))
         elif not passed:
             return
         elif kind == MESSAGE_NONE:
-            self.set_peer_map((MESSAGE_NONE, 0))
+            self.set_peer_map((MESSAGE_NONE, self.peer_map[1]))
         else:
             self.peer_quiet += 1
             if self.peer_quiet >= PEER_MESSAGE_HOLD:
-                self.set_peer_map((MESSAGE_NONE, 0))
+                self.set_peer_map((MESSAGE_NONE, self.peer_map[1]))
 
     def set_peer_map(self, value):
         if value != self.peer_map:

@@ -54,7 +54,11 @@ foreach pin_name $stuck_pins {
 # the violations' signal nets are routed again in the guides that global routing left
 set rerouted {}
 foreach name [lsort -unique $names] {
+    # the router's report gives bus names without the escapes of their brackets
     set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+    }
     if {$net eq "NULL"} {
         error "net $name of a routing violation not found"
     }

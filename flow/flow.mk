@@ -142,7 +142,8 @@ build/ilkn_rx/6_route_clean.odb: build/ilkn_rx/6_route.odb build/ilkn_rx/route_c
 	for attempt in 1 2 3; do \
 	    openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) -log build/ilkn_rx/6_route_clean.log flow/scripts/top_route_clean.tcl && exit 0; \
 	    cp build/ilkn_rx/6_route_clean.log build/ilkn_rx/6_route_clean_$$attempt.log; \
-	    pins=$$(sed -n 's/.*DRT-1231\] No access point for \([^ ]*\).*/\1/p' build/ilkn_rx/6_route_clean.log); \
+	    pins=$$(sed -n -e 's/.*DRT-1231\] No access point for \([^ ]*\).*/\1/p' \
+	        -e 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' build/ilkn_rx/6_route_clean.log); \
 	    test -n "$$pins" || exit 1; \
 	    echo "$$pins" >> build/ilkn_rx/route_clean_pins.txt; \
 	done; exit 1

@@ -21,16 +21,17 @@ The routed partition (left, 33.8 x 108 um) and the routed top of 5729768 (below)
 
 ## Status
 
-**Not signed off.** Three new runs of the top from its placement, on d231336, f748b74 and
-c5efc3d, cleared global route without overflow and were stopped in detailed routing, so none has
-a routed database, final report or sign-off run (runs/top_route.rst). On d231336, 65 of 94
-violations after 14 iterations lay in the one tile where the strip over the partitions opens into
-the short leg, and the router's iterations slowed to one thread there. f748b74 kept that mouth
-free of cells by compressing the row between the banks, and c5efc3d also padded the selection's
-cells by four sites; both raised the density of the whole row, and their counts fell more slowly
-(1,135 after 10 iterations on f748b74, 8,670 after 3 on c5efc3d, against 267 and 2,971 on
-5729768). The mouth's blockage, the compression and the padding are taken out again, so the flow
-now places and clocks the top as d231336 did. The figures below are still those of 5729768.
+**Not signed off.** The top's flow now routes in detail with a cap of 12 iterations and passes
+what remains to a clean-up stage, which routes the violations' nets again in their guides. On
+b691132's placement, clock tree and global route (core_clk -41.4 ps at the global-route estimate,
+overflow 0), detailed routing left 58 violations after 85 minutes, 37 above bank 0's first pair
+and 20 at the strip's mouth (runs/top_route.rst). The clean-up stage's first attempt stopped on a
+scan enable pin without an access point (DRT-1231); its second attempt, with that pin's net routed
+afresh too, was running when this status was written, so this route has no final database,
+extraction or sign-off run yet. A blockage over the mouth's spot alone (2dc630f) moved cells into
+the channel right of lane 7, and global route then ended at -605.2 ps and detailed routing stood at
+17,369 violations after iteration 2, so it was taken out again. The figures below are still those
+of 5729768.
 The partition is signed off: its full sign-off run on 373d6df ended in
 SIGNOFF PASS (27 checks), as on deaac4a. The top was routed again on 5729768 (the clock stage of
 880ff31 and the ECO of 5729768), with the partitions' core_clk trunk from the port and the strip's

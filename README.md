@@ -25,8 +25,8 @@ The routed partition (left, 33.8 x 108 um) and the routed top of 5729768 (below)
 what remains to a clean-up stage, which routes the violations' nets again in their guides. On
 b691132's placement, clock tree and global route (core_clk -41.4 ps at the global-route estimate,
 overflow 0), detailed routing left 58 violations after 85 minutes, 37 above bank 0's first pair
-and 20 at the strip's mouth (runs/top_route.rst). The clean-up stage's first attempt stopped on a
-scan enable pin without an access point (DRT-1231); its second attempt, with that pin's net routed
+and 20 at the strip's mouth (runs/top_route.rst). The clean-up stage stopped once on a
+scan enable pin without an access point (DRT-1231); its next attempt, with that pin's net routed
 afresh too, was running when this status was written, so this route has no final database,
 extraction or sign-off run yet. A blockage over the mouth's spot alone (2dc630f) moved cells into
 the channel right of lane 7, and global route then ended at -605.2 ps and detailed routing stood at

@@ -26,9 +26,11 @@ what remains to a clean-up stage, which routes the violations' nets again in the
 b691132's placement, clock tree and global route (core_clk -41.4 ps at the global-route estimate,
 overflow 0), detailed routing left 58 violations after 85 minutes, 37 above bank 0's first pair
 and 20 at the strip's mouth (runs/top_route.rst). The clean-up stage stopped once on a
-scan enable pin without an access point (DRT-1231); its next attempt, with that pin's net routed
-afresh too, was running when this status was written, so this route has no final database,
-extraction or sign-off run yet. A blockage over the mouth's spot alone (2dc630f) moved cells into
+scan enable pin without an access point (DRT-1231). Its next attempt, with that pin's net routed
+afresh too, got past it, but the router's iteration 0 works over every tile even with the old
+wires in place, so it began from 2,076 violations and stood at 198 after 9 of its 16 iterations
+when this status was written (16:06 UTC). This route has no final database, extraction or sign-off
+run yet. A blockage over the mouth's spot alone (2dc630f) moved cells into
 the channel right of lane 7, and global route then ended at -605.2 ps and detailed routing stood at
 17,369 violations after iteration 2, so it was taken out again. The figures below are still those
 of 5729768.

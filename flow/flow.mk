@@ -39,7 +39,6 @@ build/ilkn_rx/place.inputs: INPUTS = flow/scripts/top_place.tcl flow/scripts/pro
 build/ilkn_rx/cts.inputs: INPUTS = flow/scripts/top_cts.tcl flow/scripts/procs.tcl flow/scripts/report_timing.tcl constraints/ilkn_rx.func.sdc flow/ilkn_rx/config.mk
 build/ilkn_rx/grt.inputs: INPUTS = flow/scripts/top_grt.tcl flow/scripts/load_corners.tcl flow/scripts/procs.tcl flow/scripts/report_timing.tcl constraints/ilkn_rx.func.sdc flow/ilkn_rx/config.mk
 build/ilkn_rx/route.inputs: INPUTS = flow/scripts/top_route.tcl flow/scripts/procs.tcl constraints/ilkn_rx.func.sdc flow/ilkn_rx/config.mk
-build/ilkn_rx/route_clean.inputs: INPUTS = flow/scripts/top_route_clean.tcl flow/scripts/procs.tcl flow/ilkn_rx/config.mk
 build/ilkn_rx/extract.inputs: INPUTS = flow/scripts/top_extract.tcl
 build/ilkn_rx/eco.inputs: INPUTS = flow/scripts/top_eco.tcl flow/scripts/load_corners.tcl flow/scripts/procs.tcl constraints/ilkn_rx.func.sdc
 build/ilkn_rx/final.inputs: INPUTS = flow/scripts/top_final.tcl flow/scripts/procs.tcl flow/scripts/report_timing.tcl constraints/ilkn_rx.func.sdc
@@ -127,32 +126,19 @@ build/ilkn_rx/6_grt.odb: build/ilkn_rx/5_cts.odb build/ilkn_rx/grt.inputs
 	$(OPENROAD) -log build/ilkn_rx/6_grt.log flow/scripts/top_grt.tcl
 
 # the top's detailed route runs alone, at its own fixed thread count, and ends after 12 iterations
-# with the violations that remain for the clean-up stage: on d231336 the iterations after that ran on
-# one thread in the tile at the strip's mouth, 5 to 38 minutes each
+# with the violations that remain: on d231336 the iterations after that ran on one thread in the tile
+# at the strip's mouth, 5 to 38 minutes each
 TOP_ROUTE_THREADS ?= 12
 TOP_DROUTE_END_ITER ?= 12
 build/ilkn_rx/6_route.odb: build/ilkn_rx/6_grt.odb build/ilkn_rx/route.inputs
 	$(if $(TOP_DROUTE_END_ITER),TOP_DROUTE_END_ITER=$(TOP_DROUTE_END_ITER)) openroad -exit -no_init \
 	    -threads $(TOP_ROUTE_THREADS) -log build/ilkn_rx/6_route.log flow/scripts/top_route.tcl
 
-# the violations left at the cap are routed again; where the router stops on a pin that found no
-# access point beside the old wires (DRT-1231), the next attempt routes that pin's net afresh too
-build/ilkn_rx/6_route_clean.odb: build/ilkn_rx/6_route.odb build/ilkn_rx/route_clean.inputs
-	rm -f build/ilkn_rx/route_clean_pins.txt
-	for attempt in 1 2 3; do \
-	    openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) -log build/ilkn_rx/6_route_clean.log flow/scripts/top_route_clean.tcl && exit 0; \
-	    cp build/ilkn_rx/6_route_clean.log build/ilkn_rx/6_route_clean_$$attempt.log; \
-	    pins=$$(sed -n -e 's/.*DRT-1231\] No access point for \([^ ]*\).*/\1/p' \
-	        -e 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' build/ilkn_rx/6_route_clean.log); \
-	    test -n "$$pins" || exit 1; \
-	    echo "$$pins" >> build/ilkn_rx/route_clean_pins.txt; \
-	done; exit 1
-
 # the ECO round swaps threshold voltages on the extracted routes; the routes stay as they are
-build/ilkn_rx/6_route.spef: build/ilkn_rx/6_route_clean.odb build/ilkn_rx/extract.inputs
+build/ilkn_rx/6_route.spef: build/ilkn_rx/6_route.odb build/ilkn_rx/extract.inputs
 	$(OPENROAD) -log build/ilkn_rx/6_extract.log flow/scripts/top_extract.tcl
 
-build/ilkn_rx/6_eco.odb: build/ilkn_rx/6_route_clean.odb build/ilkn_rx/6_route.spef build/ilkn_rx/eco.inputs \
+build/ilkn_rx/6_eco.odb: build/ilkn_rx/6_route.odb build/ilkn_rx/6_route.spef build/ilkn_rx/eco.inputs \
 	    | $(LANE_ABSTRACT)
 	$(OPENROAD) -log build/ilkn_rx/6_eco.log flow/scripts/top_eco.tcl
 

@@ -9,7 +9,7 @@
 # 40 minutes on four threads
 # inputs: the routed database and its extraction, written in a session of its own (top_extract.tcl),
 # since extraction rewrites the wires of the session it runs in
-set eco_in [expr {[info exists ::env(ECO_IN_ODB)] ? $::env(ECO_IN_ODB) : "build/ilkn_rx/6_route_clean.odb"}]
+set eco_in [expr {[info exists ::env(ECO_IN_ODB)] ? $::env(ECO_IN_ODB) : "build/ilkn_rx/6_route.odb"}]
 set eco_spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "build/ilkn_rx/6_route.spef"}]
 set eco_out [expr {[info exists ::env(ECO_OUT_ODB)] ? $::env(ECO_OUT_ODB) : "build/ilkn_rx/6_eco.odb"}]
 set eco_log [expr {[info exists ::env(ECO_SWAPS)] ? $::env(ECO_SWAPS) : "build/ilkn_rx/6_eco_swaps.txt"}]

@@ -21,16 +21,14 @@ The routed partition (left, 33.8 x 108 um) and the routed top of 5729768 (below)
 
 ## Status
 
-**Not signed off.** The top's flow now routes in detail with a cap of 12 iterations and passes
-what remains to a clean-up stage, which routes the violations' nets again in their guides. On
+**Not signed off.** The top's flow now routes in detail with a cap of 12 iterations. On
 b691132's placement, clock tree and global route (core_clk -41.4 ps at the global-route estimate,
 overflow 0), detailed routing left 58 violations after 85 minutes, 37 above bank 0's first pair
-and 20 at the strip's mouth (runs/top_route.rst). The clean-up stage stopped once on a
-scan enable pin without an access point (DRT-1231). Its next attempt, with that pin's net routed
-afresh too, got past it, but the router's iteration 0 works over every tile even with the old
-wires in place, so it began from 2,076 violations and stood at 198 after 9 of its 16 iterations
-when this status was written (16:06 UTC). This route has no final database, extraction or sign-off
-run yet. A blockage over the mouth's spot alone (2dc630f) moved cells into
+and 20 at the strip's mouth (runs/top_route.rst). A clean-up stage that routed the violations'
+nets again was tried and taken out: past a scan enable pin without an access point (DRT-1231),
+the router's iteration 0 worked over every tile even with the old wires in place, took the count to
+2,076 and had brought it back only to 196 after 10 iterations. Extraction, the ECO, the final stage
+and sign-off on this route were running when this status was written. A blockage over the mouth's spot alone (2dc630f) moved cells into
 the channel right of lane 7, and global route then ended at -605.2 ps and detailed routing stood at
 17,369 violations after iteration 2, so it was taken out again. The figures below are still those
 of 5729768.

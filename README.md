@@ -55,7 +55,7 @@ or a failing test, given in its commit.
 | Partition | routed without a violation, GDS, abstract LEF and one Liberty view per corner; SIGNOFF PASS, 27 checks (373d6df; 26 on deaac4a, runs/lane_route.rst) |
 | Top | routed on the placement of b691132 with the flow of 5453a58: global route without overflow (core_clk -41.4 ps on its estimate); detailed route of 12 iterations with 58 violations; ECO of 359 threshold-voltage swaps; on the extracted routes at SS core_clk -14.6 ps, cfg_clk -131.2 ps, hold +11.0 ps (runs/top_route.rst) |
 | Full sign-off of the top | run on the route above (working tree of 118d994): SIGNOFF FAIL, 23 checks passed; drc, lvs and clocks failed, routing, slack, electrical and record open; each now has its row in signoff/pending (runs/top_route.rst) |
-| CI | `bash .ci/run` passed from a clean clone of 38f094a with an empty HOME and an empty `build/`, 15 of 15 steps in 1,986 s |
+| CI | `bash .ci/run` passed from a clean clone of 64c1a83 with an empty HOME and an empty `build/`, 15 of 15 steps in 1,532 s |
 
 ## Targets and results
 

@@ -56,12 +56,27 @@ lane-unit:
 	scripts/lane_unit.sh 16
 
 # every level to GDS and its views, then the sign-off command and the own checks; each step runs
-# even when one before it fails, and the target fails if any did
-SIGNOFF_CHECKS = lane-unit coverage xcheck check-vt check-floorplan check-place-lane check-place-top \
-                 scan-shift metrics checks-demo coverage-demo scan-shift-demo metrics-demo
-signoff: flow-route
+# even when one before it fails, and the target fails if any did. Under make -j the partition's
+# sign-off and the checks of the RTL run while the top is built
+SIGNOFF_RTL_CHECKS = lane-unit coverage xcheck coverage-demo
+SIGNOFF_FLOW_CHECKS = check-vt check-floorplan check-place-lane check-place-top scan-shift metrics checks-demo \
+                      scan-shift-demo metrics-demo
+.PHONY: signoff-lane signoff-top signoff-rtl-checks signoff-flow-checks
+signoff:
+	$(MAKE) --no-print-directory -k signoff-lane signoff-top signoff-rtl-checks signoff-flow-checks
+
+signoff-lane: lane-route lane-views
+	signoff run signoff/ilkn_lane.toml --out build/signoff/ilkn_lane -j 8
+
+signoff-top: flow-route
+	signoff run signoff/ilkn_rx.toml --out build/signoff/ilkn_rx -j 8
+
+signoff-rtl-checks:
 	status=0; \
-	signoff run signoff/ilkn_lane.toml --out build/signoff/ilkn_lane -j 8 || status=1; \
-	signoff run signoff/ilkn_rx.toml --out build/signoff/ilkn_rx -j 8 || status=1; \
-	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	for check in $(SIGNOFF_RTL_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
+signoff-flow-checks: flow-route
+	status=0; \
+	for check in $(SIGNOFF_FLOW_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status

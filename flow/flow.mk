@@ -113,8 +113,11 @@ build/ilkn_rx/2_floorplan.odb: $(TOP_SYNTH) build/ilkn_rx/floorplan.inputs | $(L
 build/ilkn_rx/3_pdn.odb: build/ilkn_rx/2_floorplan.odb build/ilkn_rx/pdn.inputs
 	$(OPENROAD) -log build/ilkn_rx/3_pdn.log flow/scripts/top_pdn.tcl
 
+# the top's placement runs at its own fixed thread count, since global placement's result depends
+# on it: the placement routed on b691132 was made on six threads
+TOP_PLACE_THREADS ?= 6
 build/ilkn_rx/4_place.odb: build/ilkn_rx/3_pdn.odb build/ilkn_rx/place.inputs
-	$(OPENROAD) -log build/ilkn_rx/4_place.log flow/scripts/top_place.tcl
+	openroad -exit -no_init -threads $(TOP_PLACE_THREADS) -log build/ilkn_rx/4_place.log flow/scripts/top_place.tcl
 
 runs/ilkn_rx_place.png: build/ilkn_rx/4_place.odb build/ilkn_rx/picture.inputs
 	PICTURE_ODB=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.25 $(PICTURE)

@@ -40,7 +40,7 @@ build/ilkn_rx/cts.inputs: INPUTS = flow/scripts/top_cts.tcl flow/scripts/procs.t
 build/ilkn_rx/grt.inputs: INPUTS = flow/scripts/top_grt.tcl flow/scripts/load_corners.tcl flow/scripts/procs.tcl flow/scripts/report_timing.tcl constraints/ilkn_rx.func.sdc flow/ilkn_rx/config.mk
 build/ilkn_rx/route.inputs: INPUTS = flow/scripts/top_route.tcl flow/scripts/procs.tcl constraints/ilkn_rx.func.sdc flow/ilkn_rx/config.mk
 build/ilkn_rx/extract.inputs: INPUTS = flow/scripts/top_extract.tcl
-build/ilkn_rx/eco.inputs: INPUTS = flow/scripts/top_eco.tcl flow/scripts/load_corners.tcl flow/scripts/procs.tcl constraints/ilkn_rx.func.sdc
+build/ilkn_rx/eco.inputs: INPUTS = flow/scripts/top_eco.tcl flow/scripts/top_eco_cfg.tcl flow/scripts/load_corners.tcl flow/scripts/load.tcl flow/scripts/procs.tcl constraints/ilkn_rx.func.sdc
 build/ilkn_rx/final.inputs: INPUTS = flow/scripts/top_final.tcl flow/scripts/procs.tcl flow/scripts/report_timing.tcl constraints/ilkn_rx.func.sdc
 build/%/picture.inputs: INPUTS = flow/scripts/picture.tcl
 
@@ -137,13 +137,20 @@ build/ilkn_rx/6_route.odb: build/ilkn_rx/6_grt.odb build/ilkn_rx/route.inputs
 	$(if $(TOP_DROUTE_END_ITER),TOP_DROUTE_END_ITER=$(TOP_DROUTE_END_ITER)) openroad -exit -no_init \
 	    -threads $(TOP_ROUTE_THREADS) -log build/ilkn_rx/6_route.log flow/scripts/top_route.tcl
 
-# the ECO round swaps threshold voltages on the extracted routes; the routes stay as they are
+# the ECO round swaps threshold voltages on the extracted routes; the routes stay as they are.
+# A session with both corners takes every path but those from core_clk into cfg_clk, which two
+# sessions of one corner each take next: faster cells at SS, then back where hold at FF got worse
 build/ilkn_rx/6_route.spef: build/ilkn_rx/6_route.odb build/ilkn_rx/extract.inputs
 	$(OPENROAD) -log build/ilkn_rx/6_extract.log flow/scripts/top_extract.tcl
 
+ECO_CFG = ECO_SPEF=build/ilkn_rx/6_route.spef ECO_CFG_SWAPS=build/ilkn_rx/6_eco_cfg_swaps.txt
 build/ilkn_rx/6_eco.odb: build/ilkn_rx/6_route.odb build/ilkn_rx/6_route.spef build/ilkn_rx/eco.inputs \
 	    | $(LANE_ABSTRACT)
-	$(OPENROAD) -log build/ilkn_rx/6_eco.log flow/scripts/top_eco.tcl
+	ECO_OUT_ODB=build/ilkn_rx/6_eco_both.odb $(OPENROAD) -log build/ilkn_rx/6_eco.log flow/scripts/top_eco.tcl
+	$(ECO_CFG) ECO_CFG_CORNER=slow ECO_IN_ODB=build/ilkn_rx/6_eco_both.odb ECO_OUT_ODB=build/ilkn_rx/6_eco_cfg_slow.odb \
+	    $(OPENROAD) -log build/ilkn_rx/6_eco_cfg_slow.log flow/scripts/top_eco_cfg.tcl
+	$(ECO_CFG) ECO_CFG_CORNER=fast ECO_IN_ODB=build/ilkn_rx/6_eco_cfg_slow.odb ECO_OUT_ODB=$@ \
+	    $(OPENROAD) -log build/ilkn_rx/6_eco_cfg_fast.log flow/scripts/top_eco_cfg.tcl
 
 build/ilkn_rx/6_final.odb: build/ilkn_rx/6_eco.odb build/ilkn_rx/final.inputs
 	$(OPENROAD) -log build/ilkn_rx/6_final.log flow/scripts/top_final.tcl

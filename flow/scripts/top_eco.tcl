@@ -51,8 +51,10 @@ proc eco_summary {tag} {
     }
 }
 
-# the flavours from slowest to fastest; flops, latches, clock gates, the clock trees and anything
-# held by dont_touch keep theirs
+# the flavours from slowest to fastest; latches, clock gates, the reset synchronizers' stages, the
+# clock trees and anything held by dont_touch keep theirs. Flops take part: on b691132's route the
+# hold misses at FF had a launching flop and a hold buffer already at the slowest flavour between
+# them, and most slew misses at SS were on flops' outputs
 set flavours {R L SL}
 proc flavour_of {inst} {
     if {[$inst isDoNotTouch]} {
@@ -62,18 +64,41 @@ proc flavour_of {inst} {
     if {![regexp {^(.+_ASAP7_75t_)(R|L|SL)$} $name -> base flavour]} {
         return ""
     }
-    if {[regexp {^(SDF|DFF|DHL|DLL|ICG|TAP|FILL|DECAP|TIE)} $name]} {
+    if {[regexp {^(DHL|DLL|ICG|TAP|FILL|DECAP|TIE)} $name]} {
+        return ""
+    }
+    if {[regexp {_sync\.stage[0-9]} [$inst getName]]} {
+        return ""
+    }
+    # the clock generator's cells and every cell that drives a clock net belong to the trees; a
+    # flop's clock pin alone does not keep it out
+    if {[string match u_clocking.* [$inst getName]]} {
         return ""
     }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} {
             return ""
         }
     }
     return [list $base $flavour]
 }
 
+# the database's instance of a cell named as timing names it: the database escapes the brackets
+# of a flattened name (a register's bit), so a lookup by the timing name alone finds no flop: on
+# b691132's route that had kept every flop out of the swaps
+proc db_inst {name} {
+    set cell [get_cells -quiet $name]
+    if {$cell eq ""} {
+        return "NULL"
+    }
+    return [sta::sta_to_db_inst $cell]
+}
+# a swap changes the delays through every pin of its cell, and a flop's setup and hold times
+# with them, so its guard reads them all
+proc cell_pins {pin_name} {
+    return [get_pins -of_objects [get_cells -of_objects [get_pins $pin_name]]]
+}
 proc worst_slack {pins side} {
     set worst 1e9
     foreach pin $pins {
@@ -86,7 +111,7 @@ proc worst_slack {pins side} {
 }
 
 # one pass: every cell that drives a point of a failing path moves one flavour in the given
-# direction, where the other side of its output keeps its margin afterwards
+# direction, where the other side at its pins keeps its margin afterwards or does not get worse
 proc swap_pass {side corner step guard_side guard} {
     global block flavours swaps
     set paths [find_timing_paths -path_delay $side -corner $corner -group_path_count 2000 \
@@ -108,7 +133,7 @@ proc swap_pass {side corner step guard_side guard} {
     set made 0
     foreach entry $names {
         lassign $entry name pin_name
-        set inst [$block findInst $name]
+        set inst [db_inst $name]
         if {$inst eq "NULL"} continue
         set kind [flavour_of $inst]
         if {$kind eq ""} continue
@@ -118,8 +143,10 @@ proc swap_pass {side corner step guard_side guard} {
         set new $base[lindex $flavours $index]
         if {[[ord::get_db] findMaster $new] eq "NULL"} continue
         set old [[$inst getMaster] getName]
+        set before [worst_slack [cell_pins $pin_name] $guard_side]
         replace_cell $name $new
-        if {[worst_slack [get_pins $pin_name] $guard_side] < $guard} {
+        set after [worst_slack [cell_pins $pin_name] $guard_side]
+        if {$after < $guard && $after < $before} {
             replace_cell $name $old
         } else {
             lappend swaps [list $name $old $new]
@@ -130,7 +157,7 @@ proc swap_pass {side corner step guard_side guard} {
 }
 
 # slew: the driver of each net with a pin over its slew limit takes the next faster flavour,
-# up to two steps, where its output keeps the hold margin
+# up to two steps, where hold at its pins keeps its margin or does not get worse
 proc slew_pins {} {
     sta::redirect_string_begin
     report_check_types -max_slew -violators
@@ -157,7 +184,7 @@ proc slew_pass {guard} {
     set made 0
     foreach entry [lsort -unique $drivers] {
         lassign $entry name pin_name
-        set inst [$block findInst $name]
+        set inst [db_inst $name]
         if {$inst eq "NULL"} continue
         set kind [flavour_of $inst]
         if {$kind eq ""} continue
@@ -165,8 +192,10 @@ proc slew_pass {guard} {
         set index [expr {[lsearch $flavours $flavour] + 1}]
         if {$index >= [llength $flavours]} continue
         set old [[$inst getMaster] getName]
+        set before [worst_slack [cell_pins $pin_name] min]
         replace_cell $name $base[lindex $flavours $index]
-        if {[worst_slack [get_pins $pin_name] min] < $guard} {
+        set after [worst_slack [cell_pins $pin_name] min]
+        if {$after < $guard && $after < $before} {
             replace_cell $name $old
         } else {
             lappend swaps [list $name $old $base[lindex $flavours $index]]

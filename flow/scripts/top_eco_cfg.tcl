@@ -3,8 +3,13 @@
 # capture latency takes the other corner's delays up to the divider; here each corner is alone.
 # ECO_CFG_CORNER=slow: the cells on the failing setup paths at SS take the next faster flavour,
 # up to four passes, and the swaps are listed (ECO_CFG_SWAPS)
-# ECO_CFG_CORNER=fast: each listed swap whose cell now misses hold at FF by more than it did before
-# (or by the margin) goes back to the flavour it had, so hold at FF is never made worse
+# then the clock leaves of core_clk's port registers that reach them later than the mean by more than
+# half the specification's 5% of the period take the next faster flavour, where setup at SS into and
+# out of their registers keeps its margin. Half, since this session reads the arrivals otherwise than
+# sign-off: on b691132's route u_buffer.tx_local_xoff[5] read 611.8 ps here, 32.8 ps over the mean of
+# 634 port registers, and 573.0 ps in sign-off, 50.1 ps over the mean of its 626
+# ECO_CFG_CORNER=fast: each listed swap whose cell (or, for a clock leaf, whose registers) now misses
+# hold at FF by the margin goes back to the flavour it had, where that raises the worst slack
 # inputs: ECO_IN_ODB, the extraction of the route (ECO_SPEF); output: ECO_OUT_ODB
 set eco_in $::env(ECO_IN_ODB)
 set eco_out $::env(ECO_OUT_ODB)
@@ -77,6 +82,101 @@ proc worst_slack {pins side} {
     }
     return $worst
 }
+# the clock leaves are held by dont_touch against repair, which also bars a swap
+proc swap_held {inst master} {
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster $master
+    $inst setDoNotTouch $held
+}
+proc driver_inst {net} {
+    if {$net eq "NULL"} {
+        return "NULL"
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return "NULL"
+}
+proc is_clock_driver {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+# every pin of the registers that a clock leaf drives; the leaf's net is named as timing names it,
+# since a clock net's name has no escaped characters
+proc leaf_register_pins {leaf} {
+    set pins {}
+    foreach iterm [$leaf getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach sink [get_pins -of_objects [get_nets [[$iterm getNet] getName]] -filter "direction==input"] {
+            lappend pins {*}[get_pins -of_objects [get_cells -of_objects $sink]]
+        }
+    }
+    return $pins
+}
+# registers of core_clk on timed paths from its input ports and to its output ports, by name
+proc port_registers {} {
+    set names {}
+    foreach path [find_timing_paths -from [all_inputs] -to [get_clocks core_clk] -path_delay max \
+            -group_path_count 100000 -endpoint_path_count 1] {
+        lappend names [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+    }
+    # every register whose output reaches an output port, not only the worst one of each port
+    foreach path [find_timing_paths -from [get_clocks core_clk] -to [all_outputs] -path_delay max \
+            -group_path_count 1000000 -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+        set start [get_property $path startpoint]
+        if {[get_property $start is_port]} continue
+        lappend names [get_full_name [get_cells -of_objects $start]]
+    }
+    set registers {}
+    foreach name [lsort -unique $names] {
+        if {[get_property [get_cells $name] ref_name] eq "ilkn_lane"} continue
+        if {[get_pins -quiet $name/CLK] eq ""} continue
+        lappend registers $name
+    }
+    return $registers
+}
+# the late arrival of core_clk's rising edge at each register's clock pin, in seconds; returns the
+# mean and the registers later than the mean by the aim, with their arrivals
+proc port_arrivals {registers} {
+    global aim
+    set arrivals {}
+    foreach name $registers {
+        set vertex [lindex [[get_pins $name/CLK] vertices] 0]
+        set paths [$vertex path_iterator rise max]
+        set worst ""
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {^\S+ \S+ \S+ core_clk \^ \(clock prop} [$path tag]]} continue
+            if {$worst eq "" || [$path arrival] > $worst} {
+                set worst [$path arrival]
+            }
+        }
+        $paths finish
+        if {$worst ne ""} {
+            lappend arrivals [list $name $worst]
+        }
+    }
+    set sum 0.0
+    foreach entry $arrivals {
+        set sum [expr {$sum + [lindex $entry 1]}]
+    }
+    set mean [expr {[llength $arrivals] ? $sum / [llength $arrivals] : 0.0}]
+    set late {}
+    foreach entry $arrivals {
+        if {[lindex $entry 1] > $mean + $aim} {
+            lappend late $entry
+        }
+    }
+    return [list $mean $late]
+}
 proc crossing_summary {tag side} {
     set paths [find_timing_paths -from [get_clocks core_clk] -to [get_clocks cfg_clk] -path_delay $side \
         -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
@@ -119,6 +219,49 @@ if {$mode eq "slow"} {
         if {$made == 0} break
     }
     crossing_summary after max
+
+    # port registers: core_clk's registers on the paths from its input ports and to its output ports
+    set limit [expr {0.05 * [get_property [get_clocks core_clk] period] * 1e-12}]
+    set aim [expr {$limit / 2}]
+    set keep_setup 10.0
+    set port_registers [port_registers]
+    lassign [port_arrivals $port_registers] mean late
+    puts [format "port registers of core_clk: %d, mean clock arrival %.1f ps, %d later than %.1f ps" \
+        [llength $port_registers] [expr {$mean * 1e12}] [llength $late] [expr {($mean + $aim) * 1e12}]]
+    set leaves [dict create]
+    foreach entry $late {
+        lassign $entry register arrival
+        set clock_iterm [[db_inst $register] findITerm CLK]
+        set leaf [driver_inst [$clock_iterm getNet]]
+        if {$leaf ne "NULL"} {
+            dict set leaves [$leaf getName] $arrival
+        }
+    }
+    set made 0
+    foreach name [dict keys $leaves] {
+        set leaf [$block findInst $name]
+        set master [[$leaf getMaster] getName]
+        if {![regexp {^(.+_ASAP7_75t_)(R|L|SL)$} $master -> base flavour]} continue
+        set index [expr {[lsearch $flavours $flavour] + 1}]
+        if {$index >= [llength $flavours]} continue
+        set faster $base[lindex $flavours $index]
+        set pins [leaf_register_pins $leaf]
+        set before [worst_slack $pins max]
+        swap_held $leaf [[ord::get_db] findMaster $faster]
+        set after [worst_slack $pins max]
+        if {$after < $keep_setup && $after < $before} {
+            swap_held $leaf [[ord::get_db] findMaster $master]
+            puts [format "port clock leaf %s: not kept (setup at its registers %.1f to %.1f ps)" $name $before $after]
+        } else {
+            lappend swaps [list $name $master $faster]
+            incr made
+            puts [format "port clock leaf %s: %s to %s (setup at its registers %.1f to %.1f ps)" $name $master $faster $before $after]
+        }
+    }
+    lassign [port_arrivals $port_registers] mean late
+    puts [format "port registers of core_clk after %d leaves faster: mean clock arrival %.1f ps, %d later than %.1f ps" \
+        $made [expr {$mean * 1e12}] [llength $late] [expr {($mean + $aim) * 1e12}]]
+
     set handle [open $eco_list w]
     puts $handle "# threshold-voltage swaps at SS on the paths from core_clk into cfg_clk (top_eco_cfg.tcl): instance, master before, master after"
     foreach swap $swaps {
@@ -144,18 +287,21 @@ if {$mode eq "slow"} {
     set undone 0
     foreach name [dict keys $first] {
         set pins [get_pins -of_objects [get_cells $name]]
+        set inst [db_inst $name]
+        if {[is_clock_driver $inst]} {
+            set pins [leaf_register_pins $inst]
+        }
         set after [worst_slack $pins min]
         if {$after >= $keep_hold} continue
-        set inst [db_inst $name]
         set now [[$inst getMaster] getName]
-        replace_cell $name [dict get $first $name]
+        swap_held $inst [[ord::get_db] findMaster [dict get $first $name]]
         set before [worst_slack $pins min]
         if {$before > $after} {
             incr undone
             puts [format "undone: %s back to %s (hold at FF %.1f ps with %s, %.1f ps without)" \
                 $name [dict get $first $name] $after $now $before]
         } else {
-            replace_cell $name $now
+            swap_held $inst [[ord::get_db] findMaster $now]
         }
     }
     puts "ECO into cfg_clk at FF: [dict size $first] cells swapped at SS, $undone undone for hold"

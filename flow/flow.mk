@@ -40,7 +40,7 @@ build/ilkn_rx/cts.inputs: INPUTS = flow/scripts/top_cts.tcl flow/scripts/procs.t
 build/ilkn_rx/grt.inputs: INPUTS = flow/scripts/top_grt.tcl flow/scripts/load_corners.tcl flow/scripts/procs.tcl flow/scripts/report_timing.tcl constraints/ilkn_rx.func.sdc flow/ilkn_rx/config.mk
 build/ilkn_rx/route.inputs: INPUTS = flow/scripts/top_route.tcl flow/scripts/procs.tcl constraints/ilkn_rx.func.sdc flow/ilkn_rx/config.mk
 build/ilkn_rx/extract.inputs: INPUTS = flow/scripts/top_extract.tcl
-build/ilkn_rx/eco.inputs: INPUTS = flow/scripts/top_eco.tcl flow/scripts/top_eco_cfg.tcl flow/scripts/load_corners.tcl flow/scripts/load.tcl flow/scripts/procs.tcl constraints/ilkn_rx.func.sdc
+build/ilkn_rx/eco.inputs: INPUTS = flow/scripts/top_eco.tcl flow/scripts/top_eco_cfg.tcl flow/scripts/load_corners.tcl flow/scripts/load.tcl flow/scripts/procs.tcl constraints/ilkn_rx.func.sdc constraints/ilkn_rx.shift.sdc
 build/ilkn_rx/final.inputs: INPUTS = flow/scripts/top_final.tcl flow/scripts/procs.tcl flow/scripts/report_timing.tcl constraints/ilkn_rx.func.sdc
 build/%/picture.inputs: INPUTS = flow/scripts/picture.tcl
 
@@ -138,19 +138,25 @@ build/ilkn_rx/6_route.odb: build/ilkn_rx/6_grt.odb build/ilkn_rx/route.inputs
 	    -threads $(TOP_ROUTE_THREADS) -log build/ilkn_rx/6_route.log flow/scripts/top_route.tcl
 
 # the ECO round swaps threshold voltages on the extracted routes; the routes stay as they are.
-# A session with both corners takes every path but those from core_clk into cfg_clk, which two
-# sessions of one corner each take next: faster cells at SS, then back where hold at FF got worse
+# A session with both corners takes every function-mode path but those from core_clk into cfg_clk;
+# sessions of one corner and mode each then take those paths and the port registers' clock leaves
+# at SS, undo what that did to hold at FF, take hold in shift mode at FF, and undo what that did to
+# setup at SS (top_eco_cfg.tcl)
 build/ilkn_rx/6_route.spef: build/ilkn_rx/6_route.odb build/ilkn_rx/extract.inputs
 	$(OPENROAD) -log build/ilkn_rx/6_extract.log flow/scripts/top_extract.tcl
 
-ECO_CFG = ECO_SPEF=build/ilkn_rx/6_route.spef ECO_CFG_SWAPS=build/ilkn_rx/6_eco_cfg_swaps.txt
+ECO_STEP = ECO_SPEF=build/ilkn_rx/6_route.spef $(OPENROAD) -log build/ilkn_rx/6_eco_$(1).log flow/scripts/top_eco_cfg.tcl
 build/ilkn_rx/6_eco.odb: build/ilkn_rx/6_route.odb build/ilkn_rx/6_route.spef build/ilkn_rx/eco.inputs \
 	    | $(LANE_ABSTRACT)
 	ECO_OUT_ODB=build/ilkn_rx/6_eco_both.odb $(OPENROAD) -log build/ilkn_rx/6_eco.log flow/scripts/top_eco.tcl
-	$(ECO_CFG) ECO_CFG_CORNER=slow ECO_IN_ODB=build/ilkn_rx/6_eco_both.odb ECO_OUT_ODB=build/ilkn_rx/6_eco_cfg_slow.odb \
-	    $(OPENROAD) -log build/ilkn_rx/6_eco_cfg_slow.log flow/scripts/top_eco_cfg.tcl
-	$(ECO_CFG) ECO_CFG_CORNER=fast ECO_IN_ODB=build/ilkn_rx/6_eco_cfg_slow.odb ECO_OUT_ODB=$@ \
-	    $(OPENROAD) -log build/ilkn_rx/6_eco_cfg_fast.log flow/scripts/top_eco_cfg.tcl
+	ECO_CFG_STEP=faster ECO_IN_ODB=build/ilkn_rx/6_eco_both.odb ECO_OUT_ODB=build/ilkn_rx/6_eco_faster.odb \
+	    ECO_CFG_SWAPS=build/ilkn_rx/6_eco_faster_swaps.txt $(call ECO_STEP,faster)
+	ECO_CFG_STEP=hold_check ECO_IN_ODB=build/ilkn_rx/6_eco_faster.odb ECO_OUT_ODB=build/ilkn_rx/6_eco_hold_check.odb \
+	    ECO_CFG_SWAPS=build/ilkn_rx/6_eco_faster_swaps.txt $(call ECO_STEP,hold_check)
+	ECO_CFG_STEP=shift_hold ECO_IN_ODB=build/ilkn_rx/6_eco_hold_check.odb ECO_OUT_ODB=build/ilkn_rx/6_eco_shift_hold.odb \
+	    ECO_CFG_SWAPS=build/ilkn_rx/6_eco_shift_swaps.txt $(call ECO_STEP,shift_hold)
+	ECO_CFG_STEP=setup_check ECO_IN_ODB=build/ilkn_rx/6_eco_shift_hold.odb ECO_OUT_ODB=$@ \
+	    ECO_CFG_SWAPS=build/ilkn_rx/6_eco_shift_swaps.txt $(call ECO_STEP,setup_check)
 
 build/ilkn_rx/6_final.odb: build/ilkn_rx/6_eco.odb build/ilkn_rx/final.inputs
 	$(OPENROAD) -log build/ilkn_rx/6_final.log flow/scripts/top_final.tcl

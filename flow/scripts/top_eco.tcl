@@ -22,6 +22,13 @@ foreach corner {slow fast} {
     read_liberty -corner $corner build/ilkn_lane/ilkn_lane_$corner.lib
 }
 read_db $eco_in
+# the routes' parasitics come before the constraints, whose port budgets take their reference from
+# the registers' mean clock arrival when they are read; read before the parasitics, they had hold
+# at FF 3.8 ps better here than sign-off on one input path of b691132's route (pkt_ready into
+# u_out.g_chunk[2].held[1])
+foreach corner {slow fast} {
+    read_spef -corner $corner $eco_spef
+}
 set ::clock_tree_built 1
 read_sdc constraints/ilkn_rx.func.sdc
 # the paths from core_clk into cfg_clk are left out of the swaps, as out of repair at global route:
@@ -31,11 +38,9 @@ read_sdc constraints/ilkn_rx.func.sdc
 set_false_path -setup -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 set block [ord::get_db_block]
-foreach corner {slow fast} {
-    read_spef -corner $corner $eco_spef
-}
 
-# margins that a swap must leave on the other side: setup at SS, hold at FF
+# margins that a swap must leave on the other side: setup at SS, hold at FF; hold is also repaired
+# up to its margin
 set keep_setup 10.0
 set keep_hold 5.0
 
@@ -110,12 +115,12 @@ proc worst_slack {pins side} {
     return $worst
 }
 
-# one pass: every cell that drives a point of a failing path moves one flavour in the given
+# one pass: every cell that drives a point of a path under the target moves one flavour in the given
 # direction, where the other side at its pins keeps its margin afterwards or does not get worse
-proc swap_pass {side corner step guard_side guard} {
+proc swap_pass {side corner step guard_side guard target} {
     global block flavours swaps
     set paths [find_timing_paths -path_delay $side -corner $corner -group_path_count 2000 \
-        -endpoint_path_count 1 -slack_max 0]
+        -endpoint_path_count 1 -slack_max $target]
     # the drivers are gathered first, since a swap updates timing and frees the paths found
     set names {}
     set seen [dict create]
@@ -214,13 +219,13 @@ for {set pass 0} {$pass < 2} {incr pass} {
 }
 puts "pins over their slew limit after the slew passes: [llength [slew_pins]]"
 for {set pass 0} {$pass < 4} {incr pass} {
-    lassign [swap_pass max slow 1 min $keep_hold] failing made
+    lassign [swap_pass max slow 1 min $keep_hold 0] failing made
     puts "setup pass $pass: $failing failing endpoints, $made cells faster"
     if {$made == 0} break
 }
 for {set pass 0} {$pass < 4} {incr pass} {
-    lassign [swap_pass min fast -1 max $keep_setup] failing made
-    puts "hold pass $pass: $failing failing endpoints, $made cells slower"
+    lassign [swap_pass min fast -1 max $keep_setup $keep_hold] failing made
+    puts "hold pass $pass: $failing endpoints under $keep_hold ps, $made cells slower"
     if {$made == 0} break
 }
 # strip clocks: the strip's registers capture the partitions' outputs, whose paths have no cell at

@@ -1,35 +1,47 @@
-# ECO on the routed top for the paths from core_clk into cfg_clk, one corner to a session
-# the two-corner ECO (top_eco.tcl) leaves these paths out, since with both corners loaded cfg_clk's
-# capture latency takes the other corner's delays up to the divider; here each corner is alone.
-# ECO_CFG_CORNER=slow: the cells on the failing setup paths at SS take the next faster flavour,
-# up to four passes, and the swaps are listed (ECO_CFG_SWAPS)
-# then the clock leaves of core_clk's port registers that reach them later than the mean by more than
-# half the specification's 5% of the period take the next faster flavour, where setup at SS into and
-# out of their registers keeps its margin. Half, since this session reads the arrivals otherwise than
-# sign-off: on b691132's route u_buffer.tx_local_xoff[5] read 611.8 ps here, 32.8 ps over the mean of
-# 634 port registers, and 573.0 ps in sign-off, 50.1 ps over the mean of its 626
-# ECO_CFG_CORNER=fast: each listed swap whose cell (or, for a clock leaf, whose registers) now misses
-# hold at FF by the margin goes back to the flavour it had, where that raises the worst slack
+# ECO on the routed top in sessions of one corner and one mode each, for what the two-corner ECO
+# (top_eco.tcl) cannot see: with both corners loaded cfg_clk's capture latency takes the other
+# corner's delays up to the divider, so that ECO leaves the paths from core_clk into cfg_clk out, and
+# it times the function mode only. Each step is a session of its own (ECO_CFG_STEP):
+# faster (SS, func): the cells on the failing setup paths from core_clk into cfg_clk take the next
+#   faster flavour, up to four passes; then the clock leaves of core_clk's port registers that reach
+#   them later than the mean by more than half the specification's 5% of the period take the next
+#   faster flavour, where setup at SS into and out of their registers keeps its margin. Half, since
+#   this session reads the arrivals otherwise than sign-off: on b691132's route
+#   u_buffer.tx_local_xoff[5] read 611.8 ps here, 32.8 ps over the mean of 634 port registers, and
+#   573.0 ps in sign-off, 50.1 ps over the mean of its 626. The swaps are listed (ECO_CFG_SWAPS)
+# hold_check (FF, func): each listed swap whose cell (or, for a clock leaf, whose registers) now
+#   misses hold by the margin goes back to the flavour it had, where that raises the worst slack
+# shift_hold (FF, shift): the cells on the shift mode's hold paths under the margin take the next
+#   slower flavour, up to four passes, and the swaps are listed
+# setup_check (SS, func): each listed swap whose cell now misses setup by the margin goes back to
+#   the flavour it had, where that raises the worst slack
 # inputs: ECO_IN_ODB, the extraction of the route (ECO_SPEF); output: ECO_OUT_ODB
 set eco_in $::env(ECO_IN_ODB)
 set eco_out $::env(ECO_OUT_ODB)
 set eco_spef $::env(ECO_SPEF)
 set eco_list $::env(ECO_CFG_SWAPS)
-set mode $::env(ECO_CFG_CORNER)
-if {$mode ni {slow fast}} {
-    error "ECO_CFG_CORNER must be slow or fast, not $mode"
+set step $::env(ECO_CFG_STEP)
+if {$step ni {faster hold_check shift_hold setup_check}} {
+    error "ECO_CFG_STEP must be faster, hold_check, shift_hold or setup_check, not $step"
 }
+set view [expr {$step in {faster setup_check} ? "slow" : "fast"}]
+set mode [expr {$step eq "shift_hold" ? "shift" : "func"}]
 
-set ::env(LIB_CORNER) [expr {$mode eq "slow" ? "SS" : "FF"}]
+# margins, as in the two-corner ECO: setup at SS, hold at FF
+set keep_setup 10.0
+set keep_hold 5.0
+
+set ::env(LIB_CORNER) [expr {$view eq "slow" ? "SS" : "FF"}]
 source flow/scripts/load.tcl
 source flow/scripts/procs.tcl
 read_liberty $kit/lib/NLDM/fakeram_256x128.lib
 read_liberty $kit/lib/NLDM/fakeram7_256x34.lib
-read_liberty build/ilkn_lane/ilkn_lane_$mode.lib
+read_liberty build/ilkn_lane/ilkn_lane_$view.lib
 read_db $eco_in
-set ::clock_tree_built 1
-read_sdc constraints/ilkn_rx.func.sdc
+# parasitics before constraints, as in the two-corner ECO
 read_spef $eco_spef
+set ::clock_tree_built 1
+read_sdc constraints/ilkn_rx.$mode.sdc
 set block [ord::get_db_block]
 
 # the same flavour rules as the two-corner ECO: latches, clock gates, the reset synchronizers'
@@ -186,44 +198,110 @@ proc crossing_summary {tag side} {
     puts [format "%-6s core_clk to cfg_clk %s wns %8s ps  failing %d" $tag $side $wns [llength $paths]]
 }
 
-if {$mode eq "slow"} {
+# every cell that drives a point of the given paths moves one flavour (step 1 faster, -1 slower)
+proc swap_paths {paths step} {
+    global flavours
+    set names {}
+    foreach path $paths {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+            lappend names [get_full_name [get_cells -of_objects $pin]]
+        }
+    }
+    set swaps {}
+    foreach name [lsort -unique $names] {
+        set inst [db_inst $name]
+        if {$inst eq "NULL"} continue
+        set kind [flavour_of $inst]
+        if {$kind eq ""} continue
+        lassign $kind base flavour
+        set index [expr {[lsearch $flavours $flavour] + $step}]
+        if {$index < 0 || $index >= [llength $flavours]} continue
+        set old [[$inst getMaster] getName]
+        set new $base[lindex $flavours $index]
+        replace_cell $name $new
+        lappend swaps [list $name $old $new]
+    }
+    return $swaps
+}
+proc write_swaps {swaps title} {
+    global eco_list
+    set handle [open $eco_list w]
+    puts $handle "# $title (top_eco_cfg.tcl): instance, master before, master after"
+    foreach swap $swaps {
+        puts $handle [join $swap " "]
+    }
+    close $handle
+}
+# the listed swaps are undone where a cell's pins (a clock leaf's registers' pins) miss the margin
+# on the given side and undoing them raises the worst slack there; the slack before the swaps is not
+# known in this session
+proc undo_where {side keep tag} {
+    global eco_list
+    set handle [open $eco_list r]
+    set first [dict create]
+    foreach line [split [read $handle] "\n"] {
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        lassign $line name old new
+        if {![dict exists $first $name]} {
+            dict set first $name $old
+        }
+    }
+    close $handle
+    set undone 0
+    foreach name [dict keys $first] {
+        set inst [db_inst $name]
+        if {$inst eq "NULL"} {
+            error "swapped cell $name not found"
+        }
+        set pins [get_pins -of_objects [get_cells $name]]
+        if {[is_clock_driver $inst]} {
+            set pins [leaf_register_pins $inst]
+        }
+        set after [worst_slack $pins $side]
+        if {$after >= $keep} continue
+        set now [[$inst getMaster] getName]
+        swap_held $inst [[ord::get_db] findMaster [dict get $first $name]]
+        set before [worst_slack $pins $side]
+        if {$before > $after} {
+            incr undone
+            puts [format "undone: %s back to %s (%s %.1f ps with %s, %.1f ps without)" \
+                $name [dict get $first $name] $tag $after $now $before]
+        } else {
+            swap_held $inst [[ord::get_db] findMaster $now]
+        }
+    }
+    puts "[dict size $first] cells listed, $undone undone for $tag"
+}
+# the worst slack over every path group (find_timing_paths gives the worst path of each group)
+proc worst_of {side} {
+    set worst ""
+    foreach path [find_timing_paths -path_delay $side -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return [expr {$worst eq "" ? "none" : [format %.1f $worst]}]
+}
+
+if {$step eq "faster"} {
     crossing_summary before max
     set swaps {}
     for {set pass 0} {$pass < 4} {incr pass} {
         set paths [find_timing_paths -from [get_clocks core_clk] -to [get_clocks cfg_clk] -path_delay max \
             -group_path_count 2000 -endpoint_path_count 1 -slack_max 0]
-        set names {}
-        foreach path $paths {
-            foreach point [get_property $path points] {
-                set pin [get_property $point pin]
-                if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
-                lappend names [get_full_name [get_cells -of_objects $pin]]
-            }
-        }
-        set made 0
-        foreach name [lsort -unique $names] {
-            set inst [db_inst $name]
-            if {$inst eq "NULL"} continue
-            set kind [flavour_of $inst]
-            if {$kind eq ""} continue
-            lassign $kind base flavour
-            set index [expr {[lsearch $flavours $flavour] + 1}]
-            if {$index >= [llength $flavours]} continue
-            set old [[$inst getMaster] getName]
-            set new $base[lindex $flavours $index]
-            replace_cell $name $new
-            lappend swaps [list $name $old $new]
-            incr made
-        }
-        puts "setup pass $pass: [llength $paths] failing endpoints, $made cells faster"
-        if {$made == 0} break
+        set made [swap_paths $paths 1]
+        lappend swaps {*}$made
+        puts "setup pass $pass: [llength $paths] failing endpoints, [llength $made] cells faster"
+        if {[llength $made] == 0} break
     }
     crossing_summary after max
 
     # port registers: core_clk's registers on the paths from its input ports and to its output ports
     set limit [expr {0.05 * [get_property [get_clocks core_clk] period] * 1e-12}]
     set aim [expr {$limit / 2}]
-    set keep_setup 10.0
     set port_registers [port_registers]
     lassign [port_arrivals $port_registers] mean late
     puts [format "port registers of core_clk: %d, mean clock arrival %.1f ps, %d later than %.1f ps" \
@@ -262,50 +340,27 @@ if {$mode eq "slow"} {
     puts [format "port registers of core_clk after %d leaves faster: mean clock arrival %.1f ps, %d later than %.1f ps" \
         $made [expr {$mean * 1e12}] [llength $late] [expr {($mean + $aim) * 1e12}]]
 
-    set handle [open $eco_list w]
-    puts $handle "# threshold-voltage swaps at SS on the paths from core_clk into cfg_clk (top_eco_cfg.tcl): instance, master before, master after"
-    foreach swap $swaps {
-        puts $handle [join $swap " "]
+    write_swaps $swaps "threshold-voltage swaps at SS into cfg_clk and on the port registers' clock leaves"
+    puts "ECO at SS: [llength $swaps] swaps"
+} elseif {$step eq "hold_check"} {
+    undo_where min $keep_hold "hold at FF"
+    puts "hold at FF after: wns [worst_of min] ps"
+} elseif {$step eq "shift_hold"} {
+    puts "shift hold at FF before: wns [worst_of min] ps"
+    set swaps {}
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set paths [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
+            -slack_max $keep_hold]
+        set made [swap_paths $paths -1]
+        lappend swaps {*}$made
+        puts "shift hold pass $pass: [llength $paths] endpoints under $keep_hold ps, [llength $made] cells slower"
+        if {[llength $made] == 0} break
     }
-    close $handle
-    puts "ECO into cfg_clk at SS: [llength $swaps] swaps"
+    write_swaps $swaps "threshold-voltage swaps at FF for hold in shift mode"
+    puts "shift hold at FF after: wns [worst_of min] ps, [llength $swaps] swaps"
 } else {
-    # hold margin at FF, as in the two-corner ECO
-    set keep_hold 5.0
-    set handle [open $eco_list r]
-    set first [dict create]
-    foreach line [split [read $handle] "\n"] {
-        if {$line eq "" || [string index $line 0] eq "#"} continue
-        lassign $line name old new
-        if {![dict exists $first $name]} {
-            dict set first $name $old
-        }
-    }
-    close $handle
-    # the slack before the swaps is not known in this session; a cell's swaps are undone where its
-    # pins miss the margin, and kept where undoing them does not raise their worst slack
-    set undone 0
-    foreach name [dict keys $first] {
-        set pins [get_pins -of_objects [get_cells $name]]
-        set inst [db_inst $name]
-        if {[is_clock_driver $inst]} {
-            set pins [leaf_register_pins $inst]
-        }
-        set after [worst_slack $pins min]
-        if {$after >= $keep_hold} continue
-        set now [[$inst getMaster] getName]
-        swap_held $inst [[ord::get_db] findMaster [dict get $first $name]]
-        set before [worst_slack $pins min]
-        if {$before > $after} {
-            incr undone
-            puts [format "undone: %s back to %s (hold at FF %.1f ps with %s, %.1f ps without)" \
-                $name [dict get $first $name] $after $now $before]
-        } else {
-            swap_held $inst [[ord::get_db] findMaster $now]
-        }
-    }
-    puts "ECO into cfg_clk at FF: [dict size $first] cells swapped at SS, $undone undone for hold"
-    set paths [find_timing_paths -path_delay min -group_path_count 1]
-    puts [format "hold at FF after: wns %.1f ps" [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]]
+    puts "setup at SS before: wns [worst_of max] ps"
+    undo_where max $keep_setup "setup at SS"
+    puts "setup at SS after: wns [worst_of max] ps"
 }
 write_db $eco_out

@@ -54,6 +54,9 @@ extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_pattern
 write_spef build/ilkn_rx/6_final.spef
 
 read_spef build/ilkn_rx/6_final.spef
+# the port budgets take their reference from the registers' mean clock arrival when the constraints
+# are read, so they are read again on the extracted parasitics for the reports below
+read_sdc constraints/ilkn_rx.func.sdc
 set ::global_route_parasitics 1
 report_clock_skew
 source flow/scripts/report_timing.tcl

@@ -128,11 +128,13 @@ build/ilkn_rx/5_cts.odb: build/ilkn_rx/4_place.odb build/ilkn_rx/cts.inputs $(LA
 build/ilkn_rx/6_grt.odb: build/ilkn_rx/5_cts.odb build/ilkn_rx/grt.inputs
 	$(OPENROAD) -log build/ilkn_rx/6_grt.log flow/scripts/top_grt.tcl
 
-# the top's detailed route runs alone, at its own fixed thread count, and ends after 12 iterations
-# with the violations that remain: on d231336 the iterations after that ran on one thread in the tile
-# at the strip's mouth, 5 to 38 minutes each
+# the top's detailed route runs alone, at its own fixed thread count, and ends after 20 iterations
+# with the violations that remain: on b691132's placement iterations 13 to 20 took the count from 58
+# to 34 at 4 to 6 minutes each, nearly on one thread (1 h 56 min in all at 12 threads beside another
+# flow); on d231336 the iterations after 12 ran on one thread in the tile at the strip's mouth, 5 to
+# 38 minutes each
 TOP_ROUTE_THREADS ?= 12
-TOP_DROUTE_END_ITER ?= 12
+TOP_DROUTE_END_ITER ?= 20
 build/ilkn_rx/6_route.odb: build/ilkn_rx/6_grt.odb build/ilkn_rx/route.inputs
 	$(if $(TOP_DROUTE_END_ITER),TOP_DROUTE_END_ITER=$(TOP_DROUTE_END_ITER)) openroad -exit -no_init \
 	    -threads $(TOP_ROUTE_THREADS) -log build/ilkn_rx/6_route.log flow/scripts/top_route.tcl

@@ -92,6 +92,8 @@ ilkn_rx    b691132     Clock tree       +21.8 ps    0             +9.6 ps       
 ilkn_rx    b691132     Global route     -41.4 ps    -1,123 ps     -1.4 ps     0                 50,515 um2   top_route.rst
 ilkn_rx    b691132     Detailed route                                                   58                   top_route.rst (cap of 12)
 ilkn_rx    b691132     Routed, ECO      -14.6 ps    -15 ps        +11.0 ps    0         58      50,515 um2   top_route.rst
+ilkn_rx    7b3bc29     Detailed route                                                   34                   top_route.rst (cap of 20)
+ilkn_rx    7b3bc29     Routed, ECO      +1.9 ps     0             +16.1 ps    0         34      50,515 um2   top_route.rst
 =========  ==========  ===============  ==========  ============  ==========  ========  ======  ===========  ==========================
 
 The partition was placed once more on commit 15cad28 in a clean checkout, with the lanes' read

@@ -16,28 +16,30 @@ placed eight times, and the top `ilkn_rx` with ten SRAM macros.
 ![ilkn_lane routed](runs/ilkn_lane_route.png)
 
 The routed partition (left, 33.8 x 108 um) and the routed top of b691132's placement, routed by
-the flow of 5453a58 (below).
+the flow of 7b3bc29 (below).
 
 ![ilkn_rx routed](runs/ilkn_rx_route.png)
 
 ## Status
 
-**Not signed off.** The top was routed again on this session's flow (placement, clock tree and
-global route of b691132, detailed routing with a cap of 12 iterations, ECO and final stage of
-5453a58). Detailed routing left 58 violations, 37 above bank 0's first pair and 20 at the strip's
-mouth, which give sign-off's routing, drc (3 markers) and lvs (17 shorts) their failures. On the
-extracted routes at SS core_clk misses by 14.6 ps at one endpoint, cfg_clk by 131.2 ps on the CSR's
-read of the status counters (a core_clk-to-cfg_clk path that no repair after the clock stage takes),
-hold at FF by 7.9 ps, and 170 pins stay over the slew limit (455 on 5729768). The chain outputs
-now meet their bound (scan_out[2] +22.7 ps, -64.2 ps on 5729768). The full sign-off run ended in
-SIGNOFF FAIL with 23 checks passed, failures in drc, lvs and clocks (port skew 50.1 ps against
-47.1) and open items in routing, slack, electrical and record, all now listed in signoff/pending
-(runs/top_route.rst). A clean-up stage that routed the violations' nets again and a blockage over
-the mouth's spot were tried before it and taken out, since both made routing worse.
-The partition is signed off: its full sign-off run on 373d6df ended in
-SIGNOFF PASS (27 checks), as on deaac4a. The route before this one, on 5729768 (24 iterations,
-one violation left), passed lvs and drc on the windows it ran; its setup and hold misses were on
-the chain outputs and the configuration fields into the deskew, which this route meets.
+**Not signed off.** The top is routed on b691132's placement, clock tree and global route by
+the flow of 7b3bc29: detailed routing to 20 iterations and an ECO that now swaps flops too and adds
+sessions of one corner and mode each (runs/top_route.rst). Its full sign-off run (working tree of
+7b3bc29) ends in SIGNOFF OPEN: slack passes in every mode and corner, by thin margins (setup
++1.9 ps, hold +0.1 ps), and clocks passes (port skew within 47.1 ps), with 25 checks in all; open
+are routing, drc and lvs, from the 34 violations that detailed routing leaves above bank 0's first
+pair and at the strip's mouth (3 drc markers, 8 shorts), and electrical, with 103 pins over the
+slew limit at SS, one over the capacitance limit and the unbuffered `scan_out` ports, each on its
+row in signoff/pending. The project's flat timing across the levels meets setup and hold in
+function mode at SS and FF (the fixed read path from lane 0 +1.6 ps) and misses shift hold
+(-78.7 ps at SS into the strip's status registers, -61.4 ps at FF at a lockup latch); the top's
+core_clk tree misses its insertion and skew limits (612.4 ps, 101.8 ps).
+`make signoff` has been run once from a clean checkout (65d58d1, runs/clean_build.rst): it rebuilt
+both levels to GDS, the top's placement, clock stage and detailed route byte for byte as the
+working build's.
+The partition is signed off: its full sign-off run on 373d6df ended in SIGNOFF PASS (27 checks),
+and the build from a clean checkout gave SIGNOFF PASS again (26 checks; the lock check found no
+reference beside that checkout and was not applicable).
 Figures below name the commit and run that gave them. Figures that rest on the typical-only SRAM
 views are estimates.
 
@@ -53,8 +55,8 @@ or a failing test, given in its commit.
 | Coverage | 100% of lines and branches at both levels by `scripts/coverage.sh` (55 lines of constant functions waived); signoff's own figures 98.2% and 99.4% lines |
 | Mutants | partition passes (28 of 30); top 29 of 30 |
 | Partition | routed without a violation, GDS, abstract LEF and one Liberty view per corner; SIGNOFF PASS, 27 checks (373d6df; 26 on deaac4a, runs/lane_route.rst) |
-| Top | routed on the placement of b691132 with the flow of 5453a58: global route without overflow (core_clk -41.4 ps on its estimate); detailed route of 12 iterations with 58 violations; ECO of 359 threshold-voltage swaps; on the extracted routes at SS core_clk -14.6 ps, cfg_clk -131.2 ps, hold +11.0 ps (runs/top_route.rst) |
-| Full sign-off of the top | run on the route above (working tree of 118d994): SIGNOFF FAIL, 23 checks passed; drc, lvs and clocks failed, routing, slack, electrical and record open; each now has its row in signoff/pending (runs/top_route.rst) |
+| Top | routed on the placement of b691132 with the flow of 7b3bc29: global route without overflow (core_clk -41.4 ps on its estimate); detailed route of 20 iterations with 34 violations; ECO of 799 threshold-voltage swaps kept, in five sessions; on the extracted routes at SS core_clk +4.6 ps, cfg_clk +1.9 ps, hold +16.1 ps (runs/top_route.rst) |
+| Full sign-off of the top | run on the route above (working tree of 7b3bc29 with its pending rows): SIGNOFF OPEN, 25 checks passed, slack and clocks among them; routing (34 violations), drc (3 markers), lvs (8 shorts) and electrical (103 slew pins at SS) open, each on its row in signoff/pending; figures recorded in runs/signoff.csv (runs/top_route.rst) |
 | CI | `bash .ci/run` passed from a clean clone of 64c1a83 with an empty HOME and an empty `build/`, 15 of 15 steps in 1,532 s |
 
 ## Targets and results
@@ -64,16 +66,16 @@ or a failing test, given in its commit.
 | Payload of the sustained workload | at least 185 Gb/s | 188.07 Gb/s (0.691 beats a cycle) | bench `workload` |
 | Lane removal under traffic, 256-word metaframes | nothing lost or reordered at 7/8 rate | nothing lost, 164.95 Gb/s on 7 lanes | bench `lane_removal` |
 | Short packets at line rate | nothing lost | nothing lost, 0.952 beats a cycle | bench `short_packets` |
-| Setup slack at SS, 5% OCV, locked uncertainty | 0 at sign-off | partition routed: met, +10.0 ps (signoff slack on deaac4a; own report core_clk +11.1 ps, rx_clk +326.4 ps); top: see runs/top_route.rst | runs/lane_route.rst |
-| Hold slack, uncertainty 8 ps | 0 at every corner | partition: met at every corner, +0.9 ps at FF | signoff slack (deaac4a) |
-| Fixed read path, lane 0 to the steering register | one core_clk cycle | routed b691132 after the ECO: -23.1 ps flat across the levels at `u_deskew.sync_now[0]` (5729768: -5.6 ps) | check-flat-timing |
+| Setup slack at SS, 5% OCV, locked uncertainty | 0 at sign-off | partition routed: met, +10.0 ps (signoff slack on deaac4a; own report core_clk +11.1 ps, rx_clk +326.4 ps); top routed: met in every mode (signoff slack on 7b3bc29; own report core_clk +4.6 ps, cfg_clk +1.9 ps) | runs/lane_route.rst, runs/top_route.rst |
+| Hold slack, uncertainty 8 ps | 0 at every corner | partition: met at every corner, +0.9 ps at FF; top: met at every corner and mode (flat at FF +0.1 ps) | signoff slack (deaac4a, 7b3bc29) |
+| Fixed read path, lane 0 to the steering register | one core_clk cycle | routed b691132 with the flow of 7b3bc29: +1.6 ps flat across the levels at `u_deskew.sync_now[0]`, after the ECO slowed its register's clock leaf and the buffer above it (-23.1 ps on 5453a58's ECO) | check-flat-timing |
 | Gray bus datapath delay / bit-to-bit skew | 500 ps / 100 ps | max delay in the SDC, signoff constrained passes; skew 8.8, 15.6, 7.0 and 18.8 ps on the four buses (routed partition, 93d68de) | check-gray-skew-lane |
-| Clock skew per domain and level | 80 ps | partition routed: rx_clk 41.8 ps, core_clk 33.6 ps; top routed: core_clk 101.7 ps, cfg_clk 8.2 ps, cfg_clk to core_clk 101.7 ps, through the hierarchy 101.7 ps (b691132) | make metrics |
-| Insertion delay | rx_clk 350 ps, core_clk 595 ps, cfg_clk 420 ps | rx_clk 281.4 ps from the partition pin; core_clk 612.4 ps at a buffer register (`u_buffer.occupancy[7][7]`), 561.1 ps to the partitions' pins; cfg_clk 229.6 ps from its divider (routed b691132) | make metrics |
+| Clock skew per domain and level | 80 ps | partition routed: rx_clk 41.8 ps, core_clk 33.6 ps; top routed: core_clk 101.8 ps, cfg_clk 8.2 ps, cfg_clk to core_clk 101.8 ps, through the hierarchy 101.8 ps (7b3bc29) | make metrics |
+| Insertion delay | rx_clk 350 ps, core_clk 595 ps, cfg_clk 420 ps | rx_clk 281.4 ps from the partition pin; core_clk 612.4 ps at a buffer register (`u_buffer.occupancy[7][7]`), 557.4 ps to the partitions' registers; cfg_clk 229.5 ps from its divider (routed, 7b3bc29) | make metrics |
 | Port budgets | SerDes 435/40 ps, output bus 425 ps, ready 470 ps, transmitter 330 ps, AXI 850 ps | in the SDC through at_mean_arrival; sdc check passes at both levels | signoff sdc |
 | Utilization | partition 57%, top 52% | partition 58% placed, 64% routed (deaac4a); top: see runs/top_route.rst | runs/runs.rst |
 | Channels between partitions | at most 12 um | 4.32 um | check_floorplan |
-| SLVT share per level | at most 35% | partition 2.9% with its trees; top 0.8% routed after the ECO (b691132) | check_vt |
+| SLVT share per level | at most 35% | partition 2.9% with its trees; top 0.9% routed after the ECO (7b3bc29) | check_vt |
 | Routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6, signoff routing passes | signoff routing (deaac4a) |
 | Static IR drop | 1% partition, 2% top | partition passes signoff ir | signoff ir (deaac4a) |
 | Cells | partition estimate 21,000; top estimate 18,000 | partition 9,191 in synthesis (signoff size); top 55,608 placed cells (own logic, first placement of this session) | signoff size, runs/top_route.rst |
@@ -100,19 +102,27 @@ Known weaknesses, each listed in signoff/pending or runs/:
   one spot at the mouth free (2dc630f) moved cells into tiles that were already full and made
   routing worse. Global route shows none of this, and a probe of pins per 5 um window at
   placement does not separate the placements that routed from those that stalled. The route of
-  b691132 ends its 12 iterations with 58 violations there; the router's later iterations, which
-  on 5729768 took a similar count to one, were not run, to leave time for the ECO and sign-off.
+  b691132 ends its 20 iterations with 34 violations there and above bank 0's first pair;
+  iterations 13 to 20 took the count from 58, each nearly on one thread, and the last two removed
+  none.
 - In a session with both corners, cfg_clk's capture latency takes the other corner's delays up to
   its divider (hold at FF into the CSR's read data read -139.6 ps so, and +46.1 ps with the fast
-  corner alone, on the clock stage of 301904b); the global route's repair and the ECO's swaps
-  therefore leave the paths from core_clk into cfg_clk to the final stage and sign-off, which time
-  one corner at a time. The launch latency of cfg_clk reads the same either way.
+  corner alone, on the clock stage of 301904b); the global route's repair and the two-corner ECO
+  therefore leave the paths from core_clk into cfg_clk out, and only the ECO's session of the slow
+  corner alone repairs them: routed, -131.6 ps before it and +1.9 ps after (162 cells to a faster
+  flavour), a thin margin. The launch latency of cfg_clk reads the same either way.
 - The top's core_clk tree misses its insertion and skew limits routed: 612.4 ps against 595 and
-  101.7 ps against 80 at a buffer register, and the cfg_clk to core_clk balance 101.7 ps against
-  80 (routed b691132; the partitions' trunk, with three repeaters now, reaches them in 561.1 ps).
-- The paths from core_clk into cfg_clk (the CSR's read of the strip's status counters) are
-  repaired only up to the clock stage, and routed they miss setup at SS by 131.2 ps (b691132). A
-  repair of them in a session with the slow corner alone is not yet in the flow.
+  101.8 ps against 80 at a buffer register, and the cfg_clk to core_clk balance 101.8 ps against
+  80 (routed, 7b3bc29; the partitions' registers are reached in 557.4 ps).
+- The ECO reads the port registers' clock arrivals otherwise than sign-off (on the route of 12
+  iterations `u_buffer.tx_local_xoff[5]` 32.8 ps over the mean there, 50.1 ps in sign-off), so it
+  brings in the leaves of those over half the 5% limit; sign-off's port skew passes on 7b3bc29,
+  with no figure of its own margin. Its slow session slows the clock leaf and the buffer above
+  `u_deskew.sync_now[0]` for setup, which leaves hold at FF under those registers at 3.3 ps; the
+  check after it takes back only swaps under 3 ps, against 5 ps in the two-corner session.
+- Global route's repair reads the constraints before any parasitics, so its port budgets take
+  their reference register from estimated arrivals; the ECO and the final stage now read them after
+  the parasitics, as sign-off does.
 - The floorplan check now holds the SRAMs' pins on the M4 tracks, after a bank placed off the
   pitch stopped the detailed router (DRT-0255) on f3edd32.
 - The chain outputs `scan_out[3:0]` stand beside lane 7 and are driven by it without a port
@@ -129,11 +139,12 @@ Known weaknesses, each listed in signoff/pending or runs/:
   cycle.
 - The partition has no shift-mode timing view, and sign-off takes one view of a macro for each
   corner, not for each mode, so the top's sign-off does not time shift through the partitions.
-  The flat timing check does (`make check-flat-timing-shift-slow`): on 5729768's routed files
-  shift hold misses by 200.9 ps at SS on the partitions' outputs into the strip's registers, whose
-  functional inputs the kit's scan flops check in shift too, and by 126.0 ps at the lockup latches
-  of the chain joins, which the top's core_clk tree clocks at about 775 ps, after the partitions'
-  own trees clock the chain ends (470 to 630 ps at SS).
+  The flat timing check does (`make check-flat-timing-shift-slow`): on 7b3bc29's routed files
+  shift hold misses by 78.7 ps at SS on the partitions' outputs into the strip's registers, whose
+  functional inputs the kit's scan flops check in shift too, and by 61.4 ps at FF at the lockup
+  latches of the chain joins, which the top's core_clk tree clocks at about 775 ps, after the
+  partitions' own trees clock the chain ends (470 to 630 ps at SS). The ECO's shift-mode session
+  sees neither, as it times the partitions through their function-mode views like sign-off.
 
 ## Layout of the repository
 

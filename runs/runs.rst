@@ -94,6 +94,7 @@ ilkn_rx    b691132     Detailed route                                           
 ilkn_rx    b691132     Routed, ECO      -14.6 ps    -15 ps        +11.0 ps    0         58      50,515 um2   top_route.rst
 ilkn_rx    7b3bc29     Detailed route                                                   34                   top_route.rst (cap of 20)
 ilkn_rx    7b3bc29     Routed, ECO      +1.9 ps     0             +16.1 ps    0         34      50,515 um2   top_route.rst
+ilkn_rx    65d58d1     Routed, ECO      -131.2 ps   -811 ps       +11.0 ps    0         58      50,515 um2   clean_build.rst
 =========  ==========  ===============  ==========  ============  ==========  ========  ======  ===========  ==========================
 
 The partition was placed once more on commit 15cad28 in a clean checkout, with the lanes' read

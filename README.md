@@ -57,6 +57,7 @@ or a failing test, given in its commit.
 | Partition | routed without a violation, GDS, abstract LEF and one Liberty view per corner; SIGNOFF PASS, 27 checks (373d6df; 26 on deaac4a, runs/lane_route.rst) |
 | Top | routed on the placement of b691132 with the flow of 7b3bc29: global route without overflow (core_clk -41.4 ps on its estimate); detailed route of 20 iterations with 34 violations; ECO of 799 threshold-voltage swaps kept, in five sessions; on the extracted routes at SS core_clk +4.6 ps, cfg_clk +1.9 ps, hold +16.1 ps (runs/top_route.rst) |
 | Full sign-off of the top | run on the route above (working tree of 7b3bc29 with its pending rows): SIGNOFF OPEN, 25 checks passed, slack and clocks among them; routing (34 violations), drc (3 markers), lvs (8 shorts) and electrical (103 slew pins at SS) open, each on its row in signoff/pending; figures recorded in runs/signoff.csv (runs/top_route.rst) |
+| Build from a clean checkout | `make -j4 signoff` on 65d58d1: both levels rebuilt to GDS, the top's placement, clock stage and detailed route byte for byte as the working build's; partition SIGNOFF PASS (26 checks), top SIGNOFF OPEN on that commit's pending rows, own checks failing only on the listed misses; 4 h 01 min (runs/clean_build.rst) |
 | CI | `bash .ci/run` passed from a clean clone of 64c1a83 with an empty HOME and an empty `build/`, 15 of 15 steps in 1,532 s |
 
 ## Targets and results
@@ -174,7 +175,7 @@ sign-off; only its SIGNOFF PASS counts as signed off. The Murphi models need Deb
 | `make ci` | model tests, the partition's white-box check, coverage, bench and mutants at both levels, the partition through placement, the top's netlist, early sign-off at both levels, placed-design, floorplan and scan shift checks with their failure demonstrations |
 | `make lane-route`, `make lane-views` | the partition to GDS, and its abstract LEF and Liberty views, a database per stage under `build/` |
 | `make top-place`, `make top-cts`, `make top-route` | the top through each stage |
-| `make signoff` | every level to GDS, both sign-off runs and every own check |
+| `make -j4 signoff` | every level to GDS, both sign-off runs and every own check; with `-j` the partition's sign-off and the RTL checks run beside the top's build (4 h 01 min from a clean checkout of 65d58d1, 25 min of it a held stage, runs/clean_build.rst) |
 | `make coverage`, `make scan-shift`, `make metrics` | line and branch coverage, the scan shift simulation, clock, Gray-skew and flat-timing checks |
 | `make model` | the Murphi models (outside CI) |
 | `make xcheck`, `make check-vt`, `make check-floorplan` | four-state reset check, SLVT share, floorplan and scan targets |

@@ -93,7 +93,9 @@ Known weaknesses, each listed in signoff/pending or runs/:
 - The steering's 8:1 selection crowds the row between the SRAM banks where the read buses
   arrive: eight 65-bit buses, each to eight positions, in about 60 x 20 um. On 5729768 the router
   cleared it but for one M3 spacing at the cap of 24 iterations, and 455 pins there and elsewhere
-  stay over the slew limit at SS (worst 755 ps). Taking the selection apart along the strip is an
+  stay over the slew limit at SS (worst 755 ps); on 7b3bc29's route 103 pins on 26 nets stay over
+  it (worst 389 ps), all but one of their drivers at the fastest flavour, so that the ECO's swaps
+  cannot take them. Taking the selection apart along the strip is an
   RTL change that these reports call for and that has not been made. A rerouting stage for the
   last violation, tried outside the flow, made new ones and stopped in DRT-1231.
 - The steering's selection packs to the legalizer's limit where global placement puts it, and the

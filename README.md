@@ -58,7 +58,7 @@ or a failing test, given in its commit.
 | Top | routed on the placement of b691132 with the flow of 7b3bc29: global route without overflow (core_clk -41.4 ps on its estimate); detailed route of 20 iterations with 34 violations; ECO of 799 threshold-voltage swaps kept, in five sessions; on the extracted routes at SS core_clk +4.6 ps, cfg_clk +1.9 ps, hold +16.1 ps (runs/top_route.rst) |
 | Full sign-off of the top | run on the route above (working tree of 7b3bc29 with its pending rows): SIGNOFF OPEN, 25 checks passed, slack and clocks among them; routing (34 violations), drc (3 markers), lvs (8 shorts) and electrical (103 slew pins at SS) open, each on its row in signoff/pending; figures recorded in runs/signoff.csv (runs/top_route.rst) |
 | Build from a clean checkout | `make -j4 signoff` on 65d58d1: both levels rebuilt to GDS, the top's placement, clock stage and detailed route byte for byte as the working build's; partition SIGNOFF PASS (26 checks), top SIGNOFF OPEN on that commit's pending rows, own checks failing only on the listed misses; 4 h 01 min (runs/clean_build.rst) |
-| CI | `bash .ci/run` passed from a clean clone of 64c1a83 with an empty HOME and an empty `build/`, 15 of 15 steps in 1,532 s |
+| CI | `bash .ci/run` passed from a clean clone of bc43677 with an empty HOME and an empty `build/`, 15 of 15 steps in 1,502 s (25 min 2 s) |
 
 ## Targets and results
 

@@ -77,29 +77,26 @@ if {$partition_buffers < 8 * 65} {
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports
-# the partitions' chain outputs stand beside lane 7's chain ends, and lane 7 drives them without the
-# port's buffer: its view gives 422 ps into 1.4 fF and 478 ps into 23 fF, so a buffer there would take
-# more than the wire it saves from the chains' bound of 500 ps
-set chain_buffers {}
-foreach bit {0 1 2 3} {
-    foreach iterm [[[$block findBTerm "scan_out\[$bit\]"] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-            lappend chain_buffers [$iterm getInst]
-        }
-    }
-}
-if {[llength $chain_buffers] != 4 || [llength [lsort -unique [lmap inst $chain_buffers {[$inst getMaster] getName}]]] != 1
-        || ![string match BUF* [[[lindex $chain_buffers 0] getMaster] getName]]} {
-    error "the ports scan_out\[3:0\] are not each driven by one port buffer: [lmap inst $chain_buffers {$inst getName}]"
-}
-remove_buffers {*}[lmap inst $chain_buffers {$inst getName}]
+# the partitions' chain outputs stand on the bottom edge beside lane 7's chain ends, and each takes
+# its port buffer at lane 7's pin, a BUFx4f that drives the 20 to 35 um to the port: on 7b3bc29,
+# with lane 7 driving the ports itself, sign-off failed the ports' buffering (scan_out[3:0] meet
+# logic with no buffer between). With the buffers, the chains' bound of 500 ps in function mode
+# holds by 241.3 ps and more at placement (b691132's placement, lane 7's view 197.0 ps to its pin)
+set lane7 [$block findInst u_lane7]
+set chain_buffers 0
 foreach bit {0 1 2 3} {
     set drivers [lmap iterm [[[$block findBTerm "scan_out\[$bit\]"] getNet] getITerms] {
-        expr {[$iterm isOutputSignal] ? [[$iterm getInst] getName] : [continue]}}]
-    if {$drivers ne "u_lane7"} {
-        error "scan_out\[$bit\] is driven by '$drivers', not by lane 7, after its port buffer was removed"
+        expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}]
+    if {[llength $drivers] != 1 || ![string match BUF* [[[lindex $drivers 0] getMaster] getName]]} {
+        error "the port scan_out\[$bit\] is not driven by one port buffer: [lmap inst $drivers {$inst getName}]"
     }
+    set buffer [lindex $drivers 0]
+    replace_cell [$buffer getName] BUFx4f_ASAP7_75t_R
+    set box [[$lane7 findITerm "scan_out\[$bit\]"] getBBox]
+    $buffer setLocation [expr {[$box xMax] + round(0.5 * $micron)}] [$box yMin]
+    incr chain_buffers
 }
+puts "chain output buffers at lane 7: $chain_buffers"
 repair_design -max_wire_length 200
 set_case_analysis 0 [get_ports test_mode]
 global_connect

@@ -15,46 +15,11 @@ set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 puts "padded selection masters: [pad_selection_cells]"
 
-# the crossing above bank 0's first pair, where the read buses enter the short leg from the strip
-# over the partitions at the height where the first pair's pin channel opens upward: from the
-# notch's right edge to 8 um past the second macro's left edge, and 20 um up from the bank's top
-proc crossing_region {block} {
-    set micron [[ord::get_db_tech] getDbUnitsPerMicron]
-    set notch ""
-    foreach blockage [$block getBlockages] {
-        if {![$blockage isSoft]} {
-            set notch [$blockage getBBox]
-        }
-    }
-    set rams [dict create]
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] eq "fakeram_256x128"
-                && [regexp {g_data\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
-            dict set rams $index [$inst getBBox]
-        }
-    }
-    if {$notch eq "" || ![dict exists $rams 0] || ![dict exists $rams 1]} {
-        error "crossing region: the notch's blockage or bank 0's first pair is missing"
-    }
-    set first [dict get $rams 0]
-    set second [dict get $rams 1]
-    return [list [$notch xMax] [$first yMax] \
-        [expr {[$second xMin] + 8 * $micron}] [expr {[$first yMax] + 20 * $micron}]]
-}
-
 # global route
 # M6 and M7 over the partitions carry the read buses in tracks that the plan fills to about 70%,
 # so less of them is held back for pin access than on the layers below
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.10
-# the crossing keeps more of its M2 to M4 for its own pins: on the 20-iteration route of b691132's
-# placement, 31 of the 34 violations that detailed routing kept (M2 shorts and end-of-line
-# keep-outs, M3 spacings, V3 and V4 cut spacings) lay there, where global route had read no
-# overflow, so the nets that only pass through are sent round it
-set crossing [lmap value [crossing_region $block] {expr {$value / double([[ord::get_db_tech] getDbUnitsPerMicron])}}]
-foreach layer {M2 M3 M4} {
-    set_global_routing_region_adjustment $crossing -layer $layer -adjustment 0.45
-}
 pin_access
 # resistance-aware: without it the read buses between repeaters in the strip took M2 and M4 there
 # (lane 0's rd_data[59] 79 um of M2), not M6; with it, on the trees of 649c8ae, 83 endpoints missed

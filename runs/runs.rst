@@ -95,6 +95,9 @@ ilkn_rx    b691132     Routed, ECO      -14.6 ps    -15 ps        +11.0 ps    0 
 ilkn_rx    7b3bc29     Detailed route                                                   34                   top_route.rst (cap of 20)
 ilkn_rx    7b3bc29     Routed, ECO      +1.9 ps     0             +16.1 ps    0         34      50,515 um2   top_route.rst
 ilkn_rx    65d58d1     Routed, ECO      -131.2 ps   -811 ps       +11.0 ps    0         58      50,515 um2   clean_build.rst
+ilkn_rx    d654527     Placement        +31.4 ps    0             +40.2 ps                      49,709 um2   top_route.rst
+ilkn_rx    d654527     Clock tree       +21.8 ps    0             +9.6 ps                       50,254 um2   top_route.rst
+ilkn_rx    03709c8     Global route     -26.0 ps    -621 ps       -4.6 ps     0                 50,641 um2   top_route.rst
 =========  ==========  ===============  ==========  ============  ==========  ========  ======  ===========  ==========================
 
 The partition was placed once more on commit 15cad28 in a clean checkout, with the lanes' read

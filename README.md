@@ -128,9 +128,10 @@ Known weaknesses, each listed in signoff/pending or runs/:
   the parasitics, as sign-off does.
 - The floorplan check now holds the SRAMs' pins on the M4 tracks, after a bank placed off the
   pitch stopped the detailed router (DRT-0255) on f3edd32.
-- The chain outputs `scan_out[3:0]` stand beside lane 7 and are driven by it without a port
-  buffer, so that they meet their 500 ps bound in func mode (+22.7 ps routed); sign-off's
-  electrical check counts the four ports as unbuffered.
+- The chain outputs `scan_out[3:0]` stand beside lane 7 and, from d654527 on, take a BUFx4f port
+  buffer each at lane 7's pins (placed, their 500 ps bound in func mode holds by 241.3 ps or
+  more); before, lane 7 drove them itself, and sign-off's electrical check counted the four ports
+  as unbuffered.
 - The top's four own scan chains end on a `scan_out` net with two drivers in databases stitched
   before 0083437; the final stage removes the dead tie, and stitching now does so itself.
 - A stream word with header 2'b10 and payload bit 63 at 0 (a framing word out of place) is
@@ -147,7 +148,12 @@ Known weaknesses, each listed in signoff/pending or runs/:
   functional inputs the kit's scan flops check in shift too, and by 61.4 ps at FF at the lockup
   latches of the chain joins, which the top's core_clk tree clocks at about 775 ps, after the
   partitions' own trees clock the chain ends (470 to 630 ps at SS). The ECO's shift-mode session
-  sees neither, as it times the partitions through their function-mode views like sign-off.
+  sees neither, as it times the partitions through their function-mode views like sign-off. A
+  probe on 7b3bc29's routed files with the 28 joins' latches exchanged for positive-level ones
+  (DHLx1) on the same tree read -13.3 ps at FF and -6.9 ps at SS from the latches into the next
+  partition, since some partitions' scan clocks come later than the core_clk leaf; the scan_clk
+  feed of the launching partition, the usual clock for such a latch, is no clock in function
+  mode, where sign-off wants every register clocked. Neither change is made.
 
 ## Layout of the repository
 

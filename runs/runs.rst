@@ -98,6 +98,8 @@ ilkn_rx    65d58d1     Routed, ECO      -131.2 ps   -811 ps       +11.0 ps    0 
 ilkn_rx    d654527     Placement        +31.4 ps    0             +40.2 ps                      49,709 um2   top_route.rst
 ilkn_rx    d654527     Clock tree       +21.8 ps    0             +9.6 ps                       50,254 um2   top_route.rst
 ilkn_rx    03709c8     Global route     -26.0 ps    -621 ps       -4.6 ps     0                 50,641 um2   top_route.rst
+ilkn_rx    03709c8     Detailed route                                                   0                    top_route.rst (16 iterations)
+ilkn_rx    03709c8     Routed, ECO      -0.7 ps     -1 ps         +19.0 ps    0         0       50,641 um2   top_route.rst
 =========  ==========  ===============  ==========  ============  ==========  ========  ======  ===========  ==========================
 
 The partition was placed once more on commit 15cad28 in a clean checkout, with the lanes' read

@@ -26,16 +26,16 @@ ilkn_rx,bench_payload_gbps_7_lanes_beats_per_cycle,0.606
 ilkn_rx,bench_payload_gbps_beats_per_cycle,0.691
 ilkn_rx,bench_short_payload_gbps,147.48
 ilkn_rx,bench_short_payload_gbps_beats_per_cycle,0.952
-ilkn_rx,cell_area_um2,9327.82
+ilkn_rx,cell_area_um2,9453.8
 ilkn_rx,core_area_um2,114284
 ilkn_rx,die_area_um2,115819
 ilkn_rx,excepted_endpoints,176
 ilkn_rx,exceptions,17
-ilkn_rx,hold_slack_ns,0.000106
+ilkn_rx,hold_slack_ns,-0.004503
 ilkn_rx,max_delays_ns,0.5
 ilkn_rx,period_ns,0.941176
-ilkn_rx,power_mw,134.735
-ilkn_rx,setup_slack_ns,0.00193
+ilkn_rx,power_mw,134.975
+ilkn_rx,setup_slack_ns,-0.000714
 ilkn_rx,synth_cells,50742
 ilkn_rx,timed_endpoints,43125
-ilkn_rx,wire_length_um,948668
+ilkn_rx,wire_length_um,954880

@@ -16,24 +16,24 @@ placed eight times, and the top `ilkn_rx` with ten SRAM macros.
 ![ilkn_lane routed](runs/ilkn_lane_route.png)
 
 The routed partition (left, 33.8 x 108 um) and the routed top of b691132's placement, routed by
-the flow of 7b3bc29 (below).
+the flow of 03709c8 (below).
 
 ![ilkn_rx routed](runs/ilkn_rx_route.png)
 
 ## Status
 
-**Not signed off.** The top is routed on b691132's placement, clock tree and global route by
-the flow of 7b3bc29: detailed routing to 20 iterations and an ECO that now swaps flops too and adds
-sessions of one corner and mode each (runs/top_route.rst). Its full sign-off run (working tree of
-7b3bc29) ends in SIGNOFF OPEN: slack passes in every mode and corner, by thin margins (setup
-+1.9 ps, hold +0.1 ps), and clocks passes (port skew within 47.1 ps), with 25 checks in all; open
-are routing, drc and lvs, from the 34 violations that detailed routing leaves above bank 0's first
-pair and at the strip's mouth (3 drc markers, 8 shorts), and electrical, with 103 pins over the
-slew limit at SS, one over the capacitance limit and the unbuffered `scan_out` ports, each on its
-row in signoff/pending. The project's flat timing across the levels meets setup and hold in
-function mode at SS and FF (the fixed read path from lane 0 +1.6 ps) and misses shift hold
-(-78.7 ps at SS into the strip's status registers, -61.4 ps at FF at a lockup latch); the top's
-core_clk tree misses its insertion and skew limits (612.4 ps, 101.8 ps).
+**Not signed off.** The top is routed on b691132's placement and clock tree by the flow of
+03709c8, whose global route repairs slew with a margin in three rounds: detailed routing ends clean
+after 16 iterations (runs/top_route.rst). Its full sign-off run (working tree of 03709c8 with its
+pending rows) ends in SIGNOFF OPEN with 26 checks passed: routing, drc, lvs, the ports'
+buffering and capacitance now pass. Open, each on its row in signoff/pending: slack by thin
+misses (setup -0.7 ps at SS on the fixed read path from lane 0, hold -2.9 ps at FF over 4
+endpoints and -4.5 ps in shift mode over 6), clocks (core_clk port skew 59.0 ps against 47.1 at
+SS) and electrical (14 pins over the slew limit at SS, worst 345.7 ps). The project's flat timing
+across the levels misses setup at SS by 9.5 ps on the fixed read path and 16.2 ps on the chain
+input's bound into lane 0, hold at FF by 2.9 ps, and shift hold (-83.5 ps at SS into the strip's
+status registers, and at the lockup latches); the top's core_clk tree misses its insertion and
+skew limits (620.3 ps, 113.5 ps).
 `make signoff` has been run once from a clean checkout (65d58d1, runs/clean_build.rst): it rebuilt
 both levels to GDS, the top's placement, clock stage and detailed route byte for byte as the
 working build's.
@@ -55,10 +55,10 @@ or a failing test, given in its commit.
 | Coverage | 100% of lines and branches at both levels by `scripts/coverage.sh` (55 lines of constant functions waived); signoff's own figures 98.2% and 99.4% lines |
 | Mutants | partition passes (28 of 30); top 29 of 30 |
 | Partition | routed without a violation, GDS, abstract LEF and one Liberty view per corner; SIGNOFF PASS, 27 checks (373d6df; 26 on deaac4a, runs/lane_route.rst) |
-| Top | routed on the placement of b691132 with the flow of 7b3bc29: global route without overflow (core_clk -41.4 ps on its estimate); detailed route of 20 iterations with 34 violations; ECO of 799 threshold-voltage swaps kept, in five sessions; on the extracted routes at SS core_clk +4.6 ps, cfg_clk +1.9 ps, hold +16.1 ps (runs/top_route.rst) |
-| Full sign-off of the top | run on the route above (working tree of 7b3bc29 with its pending rows): SIGNOFF OPEN, 25 checks passed, slack and clocks among them; routing (34 violations), drc (3 markers), lvs (8 shorts) and electrical (103 slew pins at SS) open, each on its row in signoff/pending; figures recorded in runs/signoff.csv (runs/top_route.rst) |
+| Top | routed on the placement of b691132 with the flow of 03709c8: global route without overflow and without a pin over a slew limit on its estimate (core_clk -26.0 ps); detailed route clean after 16 iterations; ECO of 925 threshold-voltage swaps kept, in five sessions; on the extracted routes at SS core_clk -0.7 ps, cfg_clk +1.9 ps, hold +19.0 ps (runs/top_route.rst) |
+| Full sign-off of the top | run on the route above (working tree of 03709c8 with its pending rows): SIGNOFF OPEN, 26 checks passed, routing, drc and lvs among them; slack (-0.7 ps setup, -2.9 ps hold at FF, -4.5 ps shift hold), clocks (port skew 59.0 ps against 47.1) and electrical (14 slew pins at SS) open, each on its row in signoff/pending; figures recorded in runs/signoff.csv (runs/top_route.rst) |
 | Build from a clean checkout | `make -j4 signoff` on 65d58d1: both levels rebuilt to GDS, the top's placement, clock stage and detailed route byte for byte as the working build's; partition SIGNOFF PASS (26 checks), top SIGNOFF OPEN on that commit's pending rows, own checks failing only on the listed misses; 4 h 01 min (runs/clean_build.rst) |
-| CI | `bash .ci/run` passed from a clean clone of bc43677 with an empty HOME and an empty `build/`, 15 of 15 steps in 1,502 s (25 min 2 s) |
+| CI | `bash .ci/run` passed from a clean clone of d654527 with an empty HOME and an empty `build/`, 15 of 15 steps in 1,445 s of steps (about 23 minutes in all) |
 
 ## Targets and results
 
@@ -67,17 +67,17 @@ or a failing test, given in its commit.
 | Payload of the sustained workload | at least 185 Gb/s | 188.07 Gb/s (0.691 beats a cycle) | bench `workload` |
 | Lane removal under traffic, 256-word metaframes | nothing lost or reordered at 7/8 rate | nothing lost, 164.95 Gb/s on 7 lanes | bench `lane_removal` |
 | Short packets at line rate | nothing lost | nothing lost, 0.952 beats a cycle | bench `short_packets` |
-| Setup slack at SS, 5% OCV, locked uncertainty | 0 at sign-off | partition routed: met, +10.0 ps (signoff slack on deaac4a; own report core_clk +11.1 ps, rx_clk +326.4 ps); top routed: met in every mode (signoff slack on 7b3bc29; own report core_clk +4.6 ps, cfg_clk +1.9 ps) | runs/lane_route.rst, runs/top_route.rst |
-| Hold slack, uncertainty 8 ps | 0 at every corner | partition: met at every corner, +0.9 ps at FF; top: met at every corner and mode (flat at FF +0.1 ps) | signoff slack (deaac4a, 7b3bc29) |
-| Fixed read path, lane 0 to the steering register | one core_clk cycle | routed b691132 with the flow of 7b3bc29: +1.6 ps flat across the levels at `u_deskew.sync_now[0]`, after the ECO slowed its register's clock leaf and the buffer above it (-23.1 ps on 5453a58's ECO) | check-flat-timing |
+| Setup slack at SS, 5% OCV, locked uncertainty | 0 at sign-off | partition routed: met, +10.0 ps (signoff slack on deaac4a; own report core_clk +11.1 ps, rx_clk +326.4 ps); top routed: missed by 0.7 ps at one endpoint, the fixed read path (signoff slack on 03709c8; own report core_clk -0.7 ps, cfg_clk +1.9 ps) | runs/lane_route.rst, runs/top_route.rst |
+| Hold slack, uncertainty 8 ps | 0 at every corner | partition: met at every corner, +0.9 ps at FF; top: missed at FF by 2.9 ps (4 endpoints) and in shift mode by 4.5 ps (6 endpoints) | signoff slack (deaac4a, 03709c8) |
+| Fixed read path, lane 0 to the steering register | one core_clk cycle | routed b691132 with the flow of 03709c8: -0.7 ps in the top's sign-off and -9.5 ps flat across the levels at `u_deskew.sync_now[0]`, after the ECO gave back for hold the slower buffer above its register's clock leaf (+1.6 ps flat on 7b3bc29) | signoff slack, check-flat-timing |
 | Gray bus datapath delay / bit-to-bit skew | 500 ps / 100 ps | max delay in the SDC, signoff constrained passes; skew 8.8, 15.6, 7.0 and 18.8 ps on the four buses (routed partition, 93d68de) | check-gray-skew-lane |
-| Clock skew per domain and level | 80 ps | partition routed: rx_clk 41.8 ps, core_clk 33.6 ps; top routed: core_clk 101.8 ps, cfg_clk 8.2 ps, cfg_clk to core_clk 101.8 ps, through the hierarchy 101.8 ps (7b3bc29) | make metrics |
-| Insertion delay | rx_clk 350 ps, core_clk 595 ps, cfg_clk 420 ps | rx_clk 281.4 ps from the partition pin; core_clk 612.4 ps at a buffer register (`u_buffer.occupancy[7][7]`), 557.4 ps to the partitions' registers; cfg_clk 229.5 ps from its divider (routed, 7b3bc29) | make metrics |
+| Clock skew per domain and level | 80 ps | partition routed: rx_clk 41.8 ps, core_clk 33.6 ps; top routed: core_clk 113.5 ps, cfg_clk 8.1 ps, cfg_clk to core_clk 113.5 ps, through the hierarchy 113.5 ps (03709c8) | make metrics |
+| Insertion delay | rx_clk 350 ps, core_clk 595 ps, cfg_clk 420 ps | rx_clk 281.4 ps from the partition pin (partition alone), 265.5 ps from the top's driver of each partition pin; core_clk 620.3 ps at a deskew register (`u_deskew.ahead_pair[32]`), 547.5 ps to the partitions' registers; cfg_clk 231.6 ps from its divider (routed, 03709c8) | make metrics |
 | Port budgets | SerDes 435/40 ps, output bus 425 ps, ready 470 ps, transmitter 330 ps, AXI 850 ps | in the SDC through at_mean_arrival; sdc check passes at both levels | signoff sdc |
 | Utilization | partition 57%, top 52% | partition 58% placed, 64% routed (deaac4a); top: see runs/top_route.rst | runs/runs.rst |
 | Channels between partitions | at most 12 um | 4.32 um | check_floorplan |
-| SLVT share per level | at most 35% | partition 2.9% with its trees; top 0.9% routed after the ECO (7b3bc29) | check_vt |
-| Routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6, signoff routing passes | signoff routing (deaac4a) |
+| SLVT share per level | at most 35% | partition 2.9% with its trees; top 1.0% routed after the ECO (03709c8) | check_vt |
+| Routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6, top on M2 to M7; signoff routing passes at both levels | signoff routing (deaac4a, 03709c8) |
 | Static IR drop | 1% partition, 2% top | partition passes signoff ir | signoff ir (deaac4a) |
 | Cells | partition estimate 21,000; top estimate 18,000 | partition 9,191 in synthesis (signoff size); top 55,608 placed cells (own logic, first placement of this session) | signoff size, runs/top_route.rst |
 | Coverage | 90% lines and branches | 100% at both levels | scripts/coverage.sh |
@@ -95,7 +95,8 @@ Known weaknesses, each listed in signoff/pending or runs/:
   cleared it but for one M3 spacing at the cap of 24 iterations, and 455 pins there and elsewhere
   stay over the slew limit at SS (worst 755 ps); on 7b3bc29's route 103 pins on 26 nets stay over
   it (worst 389 ps), all but one of their drivers at the fastest flavour, so that the ECO's swaps
-  cannot take them. Taking the selection apart along the strip is an
+  cannot take them. With global route's repair at a slew margin of 15% and a third round
+  (03709c8), 14 pins stay over it once routed (worst 345.7 ps). Taking the selection apart along the strip is an
   RTL change that these reports call for and that has not been made. A rerouting stage for the
   last violation, tried outside the flow, made new ones and stopped in DRT-1231.
 - The steering's selection packs to the legalizer's limit where global placement puts it, and the
@@ -107,22 +108,28 @@ Known weaknesses, each listed in signoff/pending or runs/:
   placement does not separate the placements that routed from those that stalled. The route of
   b691132 ends its 20 iterations with 34 violations there and above bank 0's first pair;
   iterations 13 to 20 took the count from 58, each nearly on one thread, and the last two removed
-  none.
+  none. The same placement routed clean in 16 iterations once global route's repair had buffered
+  for slew with a margin (03709c8); padding the crossing's cells at the legalizer, a lower target
+  density in global placement (0.50 and 0.56 diverged) and routing room held back over the
+  crossing at global route (which then took more than twice as long) were tried and left out.
 - In a session with both corners, cfg_clk's capture latency takes the other corner's delays up to
   its divider (hold at FF into the CSR's read data read -139.6 ps so, and +46.1 ps with the fast
   corner alone, on the clock stage of 301904b); the global route's repair and the two-corner ECO
   therefore leave the paths from core_clk into cfg_clk out, and only the ECO's session of the slow
   corner alone repairs them: routed, -131.6 ps before it and +1.9 ps after (162 cells to a faster
   flavour), a thin margin. The launch latency of cfg_clk reads the same either way.
-- The top's core_clk tree misses its insertion and skew limits routed: 612.4 ps against 595 and
-  101.8 ps against 80 at a buffer register, and the cfg_clk to core_clk balance 101.8 ps against
-  80 (routed, 7b3bc29; the partitions' registers are reached in 557.4 ps).
+- The top's core_clk tree misses its insertion and skew limits routed: 620.3 ps against 595 and
+  113.5 ps against 80 at a deskew register, and the cfg_clk to core_clk balance 113.5 ps against
+  80 (routed, 03709c8; the partitions' registers are reached in 547.5 ps; 612.4 and 101.8 ps on
+  7b3bc29).
 - The ECO reads the port registers' clock arrivals otherwise than sign-off (on the route of 12
   iterations `u_buffer.tx_local_xoff[5]` 32.8 ps over the mean there, 50.1 ps in sign-off), so it
-  brings in the leaves of those over half the 5% limit; sign-off's port skew passes on 7b3bc29,
-  with no figure of its own margin. Its slow session slows the clock leaf and the buffer above
-  `u_deskew.sync_now[0]` for setup, which leaves hold at FF under those registers at 3.3 ps; the
-  check after it takes back only swaps under 3 ps, against 5 ps in the two-corner session.
+  brings in the leaves of those over half the 5% limit; sign-off's port skew passed on 7b3bc29,
+  and fails on 03709c8 (59.0 ps against 47.1 at SS, 189 of 626 registers over), where the ECO
+  read a mean of 592.4 ps and sign-off 519.3 ps. Its slow session slows the clock leaf and the
+  buffer above `u_deskew.sync_now[0]` for setup; on 03709c8 the hold check gave the buffer back
+  (hold at FF under its registers 1.2 ps with it), which leaves that path at -0.7 ps. The check
+  takes back only swaps under 3 ps, against 5 ps in the two-corner session.
 - Global route's repair reads the constraints before any parasitics, so its port budgets take
   their reference register from estimated arrivals; the ECO and the final stage now read them after
   the parasitics, as sign-off does.

@@ -3,15 +3,13 @@
 # corner's delays up to the divider, so that ECO leaves the paths from core_clk into cfg_clk out, and
 # it times the function mode only. Each step is a session of its own (ECO_CFG_STEP):
 # faster (SS, func): the cells on the failing setup paths from core_clk into cfg_clk take the next
-#   faster flavour, up to four passes; then the clock leaves of core_clk's port registers that reach
-#   them later than the mean by more than half the specification's 5% of the period take the next
-#   faster flavour, where setup at SS into and out of their registers keeps its margin. Half, since
-#   this session reads the arrivals otherwise than sign-off: on b691132's route
-#   u_buffer.tx_local_xoff[5] read 611.8 ps here, 32.8 ps over the mean of 634 port registers, and
-#   573.0 ps in sign-off, 50.1 ps over the mean of its 626. Last, the clock leaf of each register
-#   that still misses setup within core_clk takes the next slower flavour, where the worst setup over
-#   the leaf's registers rises, and then the buffers above it while that worst setup misses, up to
-#   three levels. The swaps are listed (ECO_CFG_SWAPS)
+#   faster flavour, up to four passes; then the clock buffers above core_clk's port registers that
+#   reach them later than the mean over all registers (as sign-off reads port skew) by more than 85%
+#   of the specification's 5% of the period take the next faster flavour, the lowest one not yet at
+#   the fastest first, where setup at SS at their registers keeps its margin. Last, the clock leaf
+#   of each register that still misses setup within core_clk takes the next slower flavour, where
+#   the worst setup over the leaf's registers rises, and then the buffers above it while that worst
+#   setup misses, up to three levels. The swaps are listed (ECO_CFG_SWAPS)
 # hold_check (FF, func): each listed swap whose cell (or, for a clock leaf, whose registers) now
 #   misses hold by the margin goes back to the flavour it had, where that raises the worst slack
 # shift_hold (FF, shift): the cells on the shift mode's hold paths under the margin take the next
@@ -164,39 +162,58 @@ proc port_registers {} {
     }
     return $registers
 }
-# the late arrival of core_clk's rising edge at each register's clock pin, in seconds; returns the
-# mean and the registers later than the mean by the aim, with their arrivals
+# the clock arrival at each of the given registers as the port budgets and sign-off read it: the
+# mean of the early and late latency of the active edge, against the mean over every register of
+# the clock (the SDC's helper, /opt/signoff/sdc.tcl). Returns that mean and the registers later than
+# it by more than the aim, with their arrivals, in seconds. On 03709c8's route this session had read
+# the late arrival against the port registers' own mean (592.4 ps), where sign-off reads 519.3 ps
+# over all 10,000 registers, so that it took 18 leaves faster and left 189 port registers over
 proc port_arrivals {registers} {
     global aim
-    set arrivals {}
-    foreach name $registers {
-        set vertex [lindex [[get_pins $name/CLK] vertices] 0]
-        set paths [$vertex path_iterator rise max]
-        set worst ""
-        while {[$paths has_next]} {
-            set path [$paths next]
-            if {![regexp {^\S+ \S+ \S+ core_clk \^ \(clock prop} [$path tag]]} continue
-            if {$worst eq "" || [$path arrival] > $worst} {
-                set worst [$path arrival]
-            }
-        }
-        $paths finish
-        if {$worst ne ""} {
-            lappend arrivals [list $name $worst]
-        }
+    lassign [::clock_arrival::measure core_clk] name pins means
+    if {[dict size $means] != 1} {
+        error "port_arrivals: expected one corner in this session, found [dict keys $means]"
     }
-    set sum 0.0
-    foreach entry $arrivals {
-        set sum [expr {$sum + [lindex $entry 1]}]
+    set mean [lindex [dict values $means] 0]
+    set by_name [dict create]
+    dict for {pin corners} $pins {
+        dict set by_name [get_full_name $pin] [lindex [dict values $corners] 0]
     }
-    set mean [expr {[llength $arrivals] ? $sum / [llength $arrivals] : 0.0}]
     set late {}
-    foreach entry $arrivals {
-        if {[lindex $entry 1] > $mean + $aim} {
-            lappend late $entry
+    set found 0
+    foreach name $registers {
+        if {![dict exists $by_name $name/CLK]} continue
+        incr found
+        set arrival [dict get $by_name $name/CLK]
+        if {$arrival > $mean + $aim} {
+            lappend late [list $name $arrival]
         }
+    }
+    if {$found == 0} {
+        error "port_arrivals: no port register among the clock's [dict size $by_name] registers"
     }
     return [list $mean $late]
+}
+# the clock buffers from a register's leaf up to the largest that drives at most max_registers
+# registers, lowest first
+proc clock_chain {register max_registers} {
+    global block
+    set chain {}
+    set inst [driver_inst [[[db_inst $register] findITerm CLK] getNet]]
+    while {$inst ne "NULL" && [string match clkbuf_* [$inst getName]]} {
+        set count 0
+        foreach pin [leaf_register_pins $inst] {
+            if {[get_property $pin lib_pin_name] eq "CLK"} {
+                incr count
+            }
+        }
+        if {$count > $max_registers} break
+        lappend chain $inst
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} break
+        set inst [driver_inst [$input getNet]]
+    }
+    return $chain
 }
 proc crossing_summary {tag side} {
     set paths [find_timing_paths -from [get_clocks core_clk] -to [get_clocks cfg_clk] -path_delay $side \
@@ -309,45 +326,65 @@ if {$step eq "faster"} {
     crossing_summary after max
 
     # port registers: core_clk's registers on the paths from its input ports and to its output ports
+    # must reach within 5% of the period of the mean clock arrival (sign-off's port skew). Those
+    # later than the mean by more than 85% of that (the margin is for the other corners, where the
+    # same tree reads 52.5 ps at TT and 48.0 ps at FF against 59.0 ps at SS on 03709c8's route) take
+    # the lowest clock buffer above them that is not yet at the fastest flavour, from the leaf up to
+    # the level that drives at most 200 registers, so that the rest of the tree keeps its timing.
+    # A swap is kept where setup at SS over the registers below it keeps its margin or does not get
+    # worse; hold at FF is judged in the next step
     set limit [expr {0.05 * [get_property [get_clocks core_clk] period] * 1e-12}]
-    set aim [expr {$limit / 2}]
+    set aim [expr {0.85 * $limit}]
     set port_registers [port_registers]
     lassign [port_arrivals $port_registers] mean late
-    puts [format "port registers of core_clk: %d, mean clock arrival %.1f ps, %d later than %.1f ps" \
+    puts [format "port registers of core_clk: %d, mean clock arrival over all registers %.1f ps, %d later than %.1f ps" \
         [llength $port_registers] [expr {$mean * 1e12}] [llength $late] [expr {($mean + $aim) * 1e12}]]
-    set leaves [dict create]
+    set tried [dict create]
+    for {set pass 0} {$pass < 4 && [llength $late]} {incr pass} {
+        set buffers [dict create]
+        foreach entry $late {
+            lassign $entry register arrival
+            foreach inst [clock_chain $register 200] {
+                if {[dict exists $tried [$inst getName]]} continue
+                set master [[$inst getMaster] getName]
+                if {![regexp {^(.+_ASAP7_75t_)(R|L|SL)$} $master -> base flavour]} continue
+                if {[lsearch $flavours $flavour] + 1 >= [llength $flavours]} continue
+                dict set buffers [$inst getName] $arrival
+                break
+            }
+        }
+        set made 0
+        foreach name [dict keys $buffers] {
+            dict set tried $name 1
+            set inst [$block findInst $name]
+            set master [[$inst getMaster] getName]
+            regexp {^(.+_ASAP7_75t_)(R|L|SL)$} $master -> base flavour
+            set faster $base[lindex $flavours [expr {[lsearch $flavours $flavour] + 1}]]
+            set pins [leaf_register_pins $inst]
+            set before [worst_slack $pins max]
+            swap_held $inst [[ord::get_db] findMaster $faster]
+            set after [worst_slack $pins max]
+            if {$after < $keep_setup && $after < $before} {
+                swap_held $inst [[ord::get_db] findMaster $master]
+                puts [format "port clock buffer %s: not kept (setup at its registers %.1f to %.1f ps)" $name $before $after]
+            } else {
+                dict unset tried $name
+                lappend swaps [list $name $master $faster]
+                incr made
+                puts [format "port clock buffer %s: %s to %s (setup at its registers %.1f to %.1f ps)" $name $master $faster $before $after]
+            }
+        }
+        lassign [port_arrivals $port_registers] mean late
+        puts [format "port registers of core_clk after pass %d (%d buffers faster): mean %.1f ps, %d later than %.1f ps" \
+            $pass $made [expr {$mean * 1e12}] [llength $late] [expr {($mean + $aim) * 1e12}]]
+        if {$made == 0} break
+    }
+    set worst 0.0
     foreach entry $late {
-        lassign $entry register arrival
-        set clock_iterm [[db_inst $register] findITerm CLK]
-        set leaf [driver_inst [$clock_iterm getNet]]
-        if {$leaf ne "NULL"} {
-            dict set leaves [$leaf getName] $arrival
-        }
+        set worst [expr {max($worst, [lindex $entry 1] - $mean)}]
     }
-    set made 0
-    foreach name [dict keys $leaves] {
-        set leaf [$block findInst $name]
-        set master [[$leaf getMaster] getName]
-        if {![regexp {^(.+_ASAP7_75t_)(R|L|SL)$} $master -> base flavour]} continue
-        set index [expr {[lsearch $flavours $flavour] + 1}]
-        if {$index >= [llength $flavours]} continue
-        set faster $base[lindex $flavours $index]
-        set pins [leaf_register_pins $leaf]
-        set before [worst_slack $pins max]
-        swap_held $leaf [[ord::get_db] findMaster $faster]
-        set after [worst_slack $pins max]
-        if {$after < $keep_setup && $after < $before} {
-            swap_held $leaf [[ord::get_db] findMaster $master]
-            puts [format "port clock leaf %s: not kept (setup at its registers %.1f to %.1f ps)" $name $before $after]
-        } else {
-            lappend swaps [list $name $master $faster]
-            incr made
-            puts [format "port clock leaf %s: %s to %s (setup at its registers %.1f to %.1f ps)" $name $master $faster $before $after]
-        }
-    }
-    lassign [port_arrivals $port_registers] mean late
-    puts [format "port registers of core_clk after %d leaves faster: mean clock arrival %.1f ps, %d later than %.1f ps" \
-        $made [expr {$mean * 1e12}] [llength $late] [expr {($mean + $aim) * 1e12}]]
+    puts [format "port registers of core_clk at the end: %d later than the aim, the latest %.1f ps over the mean (limit %.1f ps)" \
+        [llength $late] [expr {$worst * 1e12}] [expr {$limit * 1e12}]]
 
     # setup misses within core_clk that the two-corner ECO left, whose paths have no cell left to
     # make faster: the capture register's clock leaf takes the next slower flavour, where the worst

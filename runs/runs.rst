@@ -100,6 +100,7 @@ ilkn_rx    d654527     Clock tree       +21.8 ps    0             +9.6 ps       
 ilkn_rx    03709c8     Global route     -26.0 ps    -621 ps       -4.6 ps     0                 50,641 um2   top_route.rst
 ilkn_rx    03709c8     Detailed route                                                   0                    top_route.rst (16 iterations)
 ilkn_rx    03709c8     Routed, ECO      -0.7 ps     -1 ps         +19.0 ps    0         0       50,641 um2   top_route.rst
+ilkn_rx    25a03a6     Routed, ECO      -0.7 ps     -1 ps         +20.4 ps    0         0       50,641 um2   top_route.rst (port skew by sign-off's mean)
 =========  ==========  ===============  ==========  ============  ==========  ========  ======  ===========  ==========================
 
 The partition was placed once more on commit 15cad28 in a clean checkout, with the lanes' read

@@ -34,7 +34,7 @@ ilkn_rx,exceptions,17
 ilkn_rx,hold_slack_ns,-0.004503
 ilkn_rx,max_delays_ns,0.5
 ilkn_rx,period_ns,0.941176
-ilkn_rx,power_mw,134.975
+ilkn_rx,power_mw,135.019
 ilkn_rx,setup_slack_ns,-0.000714
 ilkn_rx,synth_cells,50742
 ilkn_rx,timed_endpoints,43125

@@ -436,11 +436,13 @@ if {$step eq "faster"} {
     write_swaps $swaps "threshold-voltage swaps at SS into cfg_clk and on clock leaves"
     puts "ECO at SS: [llength $swaps] swaps"
 } elseif {$step eq "hold_check"} {
-    # a swap here is taken back where it leaves hold at FF under 3 ps, not the two-corner ECO's 5: on
-    # b691132's 20-iteration route the second clock level above u_deskew.sync_now[0] took its setup
-    # from -0.9 to +10.1 ps and left hold at FF at 3.3 ps; this session reads hold as sign-off does
-    # since the constraints follow the parasitics (no hold miss in sign-off on the 12-iteration route)
-    undo_where min 3.0 "hold at FF"
+    # a swap here is taken back where it leaves hold at FF under 1 ps, not the two-corner ECO's 5:
+    # this session reads hold as sign-off does, since the constraints follow the parasitics (on
+    # 25a03a6's ECO of 03709c8's route both read -3.0 ps at u_deskew.difference_wrapped[87]). With
+    # 3 ps the check gave back the second clock level above u_deskew.sync_now[0], which takes that
+    # register's setup from -0.7 to +10.6 ps and leaves hold under it at 1.2 ps, and four of the
+    # port registers' faster clock buffers (2.7 to 2.9 ps)
+    undo_where min 1.0 "hold at FF"
     puts "hold at FF after: wns [worst_of min] ps"
 } elseif {$step eq "shift_hold"} {
     puts "shift hold at FF before: wns [worst_of min] ps"

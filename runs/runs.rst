@@ -101,6 +101,7 @@ ilkn_rx    03709c8     Global route     -26.0 ps    -621 ps       -4.6 ps     0 
 ilkn_rx    03709c8     Detailed route                                                   0                    top_route.rst (16 iterations)
 ilkn_rx    03709c8     Routed, ECO      -0.7 ps     -1 ps         +19.0 ps    0         0       50,641 um2   top_route.rst
 ilkn_rx    25a03a6     Routed, ECO      -0.7 ps     -1 ps         +20.4 ps    0         0       50,641 um2   top_route.rst (port skew by sign-off's mean)
+ilkn_rx    4d53da2     Routed, ECO      +4.6 ps     0 ps          +11.0 ps    0         0       50,641 um2   top_route.rst (hold check at 1 ps)
 =========  ==========  ===============  ==========  ============  ==========  ========  ======  ===========  ==========================
 
 The partition was placed once more on commit 15cad28 in a clean checkout, with the lanes' read

@@ -34,8 +34,8 @@ ilkn_rx,exceptions,17
 ilkn_rx,hold_slack_ns,-0.004503
 ilkn_rx,max_delays_ns,0.5
 ilkn_rx,period_ns,0.941176
-ilkn_rx,power_mw,135.019
-ilkn_rx,setup_slack_ns,-0.000714
+ilkn_rx,power_mw,135.036
+ilkn_rx,setup_slack_ns,0.001881
 ilkn_rx,synth_cells,50742
 ilkn_rx,timed_endpoints,43125
 ilkn_rx,wire_length_um,954880

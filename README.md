@@ -16,7 +16,8 @@ placed eight times, and the top `ilkn_rx` with ten SRAM macros.
 ![ilkn_lane routed](runs/ilkn_lane_route.png)
 
 The routed partition (left, 33.8 x 108 um) and the routed top of b691132's placement, routed by
-the flow of 03709c8 (below).
+the flow of 03709c8 (below; the ECO of 4d53da2 swaps threshold voltages and changes no wire, and
+the picture drawn from its final database is the same).
 
 ![ilkn_rx routed](runs/ilkn_rx_route.png)
 
@@ -24,16 +25,18 @@ the flow of 03709c8 (below).
 
 **Not signed off.** The top is routed on b691132's placement and clock tree by the flow of
 03709c8, whose global route repairs slew with a margin in three rounds: detailed routing ends clean
-after 16 iterations (runs/top_route.rst). Its full sign-off run (working tree of 03709c8 with its
-pending rows) ends in SIGNOFF OPEN with 26 checks passed: routing, drc, lvs, the ports'
-buffering and capacitance now pass. Open, each on its row in signoff/pending: slack by thin
-misses (setup -0.7 ps at SS on the fixed read path from lane 0, hold -2.9 ps at FF over 4
-endpoints and -4.5 ps in shift mode over 6), clocks (core_clk port skew 59.0 ps against 47.1 at
-SS) and electrical (14 pins over the slew limit at SS, worst 345.7 ps). The project's flat timing
-across the levels misses setup at SS by 9.5 ps on the fixed read path and 16.2 ps on the chain
-input's bound into lane 0, hold at FF by 2.9 ps, and shift hold (-83.5 ps at SS into the strip's
-status registers, and at the lockup latches); the top's core_clk tree misses its insertion and
-skew limits (620.3 ps, 113.5 ps).
+after 16 iterations. Its ECO (4d53da2) judges the port registers' clock arrival as sign-off does
+and keeps swaps down to 1 ps of hold. The full sign-off run on it ends in SIGNOFF OPEN with
+27 checks passed: setup at every corner and clocks (port skew 43.5 ps at SS against 47.1)
+now pass with routing, drc and lvs. Open, each on its row in signoff/pending: slack by hold alone
+(-3.0 ps at FF over 4 endpoints, a scan hop with no cell to slow, and -4.5 ps in shift mode over
+6) and electrical (14 pins over the slew limit at SS, worst 345.7 ps). Both want a buffer after
+routing: a stage for it (flow/scripts/top_eco_route.tcl) was tried and is not in the flow, since
+the detailed router did not converge on the routed database (runs/top_route.rst). The project's
+flat timing across the levels meets setup on the fixed read path (+1.8 ps) and misses the chain
+input's bound into lane 0 by 16.2 ps, hold at FF by 3.0 ps, and shift hold (-83.5 ps at SS into
+the strip's status registers, and at the lockup latches); the top's core_clk tree misses its
+insertion and skew limits (607.1 ps, 100.4 ps).
 `make signoff` has been run once from a clean checkout (65d58d1, runs/clean_build.rst): it rebuilt
 both levels to GDS, the top's placement, clock stage and detailed route byte for byte as the
 working build's.
@@ -55,10 +58,10 @@ or a failing test, given in its commit.
 | Coverage | 100% of lines and branches at both levels by `scripts/coverage.sh` (55 lines of constant functions waived); signoff's own figures 98.2% and 99.4% lines |
 | Mutants | partition passes (28 of 30); top 29 of 30 |
 | Partition | routed without a violation, GDS, abstract LEF and one Liberty view per corner; SIGNOFF PASS, 27 checks (373d6df; 26 on deaac4a, runs/lane_route.rst) |
-| Top | routed on the placement of b691132 with the flow of 03709c8: global route without overflow and without a pin over a slew limit on its estimate (core_clk -26.0 ps); detailed route clean after 16 iterations; ECO of 925 threshold-voltage swaps kept, in five sessions; on the extracted routes at SS core_clk -0.7 ps, cfg_clk +1.9 ps, hold +19.0 ps (runs/top_route.rst) |
-| Full sign-off of the top | run on the route above (working tree of 03709c8 with its pending rows): SIGNOFF OPEN, 26 checks passed, routing, drc and lvs among them; slack (-0.7 ps setup, -2.9 ps hold at FF, -4.5 ps shift hold), clocks (port skew 59.0 ps against 47.1) and electrical (14 slew pins at SS) open, each on its row in signoff/pending; figures recorded in runs/signoff.csv (runs/top_route.rst) |
+| Top | routed on the placement of b691132 with the flow of 03709c8: global route without overflow and without a pin over a slew limit on its estimate (core_clk -26.0 ps); detailed route clean after 16 iterations; ECO of 4d53da2, 968 threshold-voltage swaps kept, in five sessions; on the extracted routes at SS core_clk +4.6 ps, cfg_clk +1.9 ps, hold +11.0 ps (runs/top_route.rst) |
+| Full sign-off of the top | run on the route above (4d53da2 with its pending rows): SIGNOFF OPEN, 27 checks passed, routing, drc, lvs, clocks (port skew 43.5 ps at SS against 47.1) and setup at every corner (+1.9 ps at SS) among them; slack (hold -3.0 ps at FF, -4.5 ps in shift mode) and electrical (14 slew pins at SS) open, each on its row in signoff/pending; figures recorded in runs/signoff.csv (runs/top_route.rst) |
 | Build from a clean checkout | `make -j4 signoff` on 65d58d1: both levels rebuilt to GDS, the top's placement, clock stage and detailed route byte for byte as the working build's; partition SIGNOFF PASS (26 checks), top SIGNOFF OPEN on that commit's pending rows, own checks failing only on the listed misses; 4 h 01 min (runs/clean_build.rst) |
-| CI | `bash .ci/run` passed from a clean clone of d654527 with an empty HOME and an empty `build/`, 15 of 15 steps in 1,445 s of steps (about 23 minutes in all) |
+| CI | `bash .ci/run` passed from a clean clone of b6ab925 with an empty HOME and an empty `build/`, 15 of 15 steps in 1,836 s of steps (on three cores beside a sign-off run; 1,445 s on d654527) |
 
 ## Targets and results
 
@@ -67,12 +70,12 @@ or a failing test, given in its commit.
 | Payload of the sustained workload | at least 185 Gb/s | 188.07 Gb/s (0.691 beats a cycle) | bench `workload` |
 | Lane removal under traffic, 256-word metaframes | nothing lost or reordered at 7/8 rate | nothing lost, 164.95 Gb/s on 7 lanes | bench `lane_removal` |
 | Short packets at line rate | nothing lost | nothing lost, 0.952 beats a cycle | bench `short_packets` |
-| Setup slack at SS, 5% OCV, locked uncertainty | 0 at sign-off | partition routed: met, +10.0 ps (signoff slack on deaac4a; own report core_clk +11.1 ps, rx_clk +326.4 ps); top routed: missed by 0.7 ps at one endpoint, the fixed read path (signoff slack on 03709c8; own report core_clk -0.7 ps, cfg_clk +1.9 ps) | runs/lane_route.rst, runs/top_route.rst |
-| Hold slack, uncertainty 8 ps | 0 at every corner | partition: met at every corner, +0.9 ps at FF; top: missed at FF by 2.9 ps (4 endpoints) and in shift mode by 4.5 ps (6 endpoints) | signoff slack (deaac4a, 03709c8) |
-| Fixed read path, lane 0 to the steering register | one core_clk cycle | routed b691132 with the flow of 03709c8: -0.7 ps in the top's sign-off and -9.5 ps flat across the levels at `u_deskew.sync_now[0]`, after the ECO gave back for hold the slower buffer above its register's clock leaf (+1.6 ps flat on 7b3bc29) | signoff slack, check-flat-timing |
+| Setup slack at SS, 5% OCV, locked uncertainty | 0 at sign-off | partition routed: met, +10.0 ps (signoff slack on deaac4a; own report core_clk +11.1 ps, rx_clk +326.4 ps); top routed: met (signoff slack on 4d53da2, +1.9 ps at SS into the CSR's read data in cfg_clk; own report core_clk +4.6 ps, cfg_clk +1.9 ps) | runs/lane_route.rst, runs/top_route.rst |
+| Hold slack, uncertainty 8 ps | 0 at every corner | partition: met at every corner, +0.9 ps at FF; top: missed at FF by 3.0 ps (4 endpoints) and in shift mode by 4.5 ps (6 endpoints) | signoff slack (deaac4a, 4d53da2) |
+| Fixed read path, lane 0 to the steering register | one core_clk cycle | routed b691132 with the flow of 03709c8, ECO of 4d53da2: met in the top's sign-off (setup at SS passes) and +1.8 ps flat across the levels at `u_deskew.sync_now[0]`, with the slower buffer above its register's clock leaf kept (-0.7 ps and -9.5 ps flat when the ECO's hold check gave it back) | signoff slack, check-flat-timing |
 | Gray bus datapath delay / bit-to-bit skew | 500 ps / 100 ps | max delay in the SDC, signoff constrained passes; skew 8.8, 15.6, 7.0 and 18.8 ps on the four buses (routed partition, 93d68de) | check-gray-skew-lane |
-| Clock skew per domain and level | 80 ps | partition routed: rx_clk 41.8 ps, core_clk 33.6 ps; top routed: core_clk 113.5 ps, cfg_clk 8.1 ps, cfg_clk to core_clk 113.5 ps, through the hierarchy 113.5 ps (03709c8) | make metrics |
-| Insertion delay | rx_clk 350 ps, core_clk 595 ps, cfg_clk 420 ps | rx_clk 281.4 ps from the partition pin (partition alone), 265.5 ps from the top's driver of each partition pin; core_clk 620.3 ps at a deskew register (`u_deskew.ahead_pair[32]`), 547.5 ps to the partitions' registers; cfg_clk 231.6 ps from its divider (routed, 03709c8) | make metrics |
+| Clock skew per domain and level | 80 ps | partition routed: rx_clk 41.8 ps, core_clk 33.6 ps; top routed: core_clk 100.4 ps, cfg_clk 8.1 ps, cfg_clk to core_clk 100.4 ps, through the hierarchy 100.4 ps against 100 (ECO of 4d53da2) | make metrics |
+| Insertion delay | rx_clk 350 ps, core_clk 595 ps, cfg_clk 420 ps | rx_clk 281.4 ps from the partition pin (partition alone), 265.5 ps from the top's driver of each partition pin; core_clk 607.1 ps at a deskew register (`u_deskew.difference_raw[19]`), 547.5 ps to the partitions' registers; cfg_clk 231.6 ps from its divider (routed, ECO of 4d53da2) | make metrics |
 | Port budgets | SerDes 435/40 ps, output bus 425 ps, ready 470 ps, transmitter 330 ps, AXI 850 ps | in the SDC through at_mean_arrival; sdc check passes at both levels | signoff sdc |
 | Utilization | partition 57%, top 52% | partition 58% placed, 64% routed (deaac4a); top: see runs/top_route.rst | runs/runs.rst |
 | Channels between partitions | at most 12 um | 4.32 um | check_floorplan |
@@ -118,18 +121,27 @@ Known weaknesses, each listed in signoff/pending or runs/:
   therefore leave the paths from core_clk into cfg_clk out, and only the ECO's session of the slow
   corner alone repairs them: routed, -131.6 ps before it and +1.9 ps after (162 cells to a faster
   flavour), a thin margin. The launch latency of cfg_clk reads the same either way.
-- The top's core_clk tree misses its insertion and skew limits routed: 620.3 ps against 595 and
-  113.5 ps against 80 at a deskew register, and the cfg_clk to core_clk balance 113.5 ps against
-  80 (routed, 03709c8; the partitions' registers are reached in 547.5 ps; 612.4 and 101.8 ps on
-  7b3bc29).
-- The ECO reads the port registers' clock arrivals otherwise than sign-off (on the route of 12
-  iterations `u_buffer.tx_local_xoff[5]` 32.8 ps over the mean there, 50.1 ps in sign-off), so it
-  brings in the leaves of those over half the 5% limit; sign-off's port skew passed on 7b3bc29,
-  and fails on 03709c8 (59.0 ps against 47.1 at SS, 189 of 626 registers over), where the ECO
-  read a mean of 592.4 ps and sign-off 519.3 ps. Its slow session slows the clock leaf and the
-  buffer above `u_deskew.sync_now[0]` for setup; on 03709c8 the hold check gave the buffer back
-  (hold at FF under its registers 1.2 ps with it), which leaves that path at -0.7 ps. The check
-  takes back only swaps under 3 ps, against 5 ps in the two-corner session.
+- The top's core_clk tree misses its insertion and skew limits routed: 607.1 ps against 595 and
+  100.4 ps against 80 at a deskew register, and the cfg_clk to core_clk balance 100.4 ps against
+  80 (ECO of 25a03a6 and of 4d53da2; 620.3 and 113.5 ps with the ECO of 03709c8; the partitions' registers are
+  reached in 547.5 ps).
+- The ECO now reads the port registers' clock arrivals as sign-off does (the mean of early and
+  late latency against the mean over all registers; before 25a03a6 it read the late arrival
+  against the port registers' own mean, 592.4 ps where sign-off reads 519.3 ps, and port skew
+  failed at 59.0 ps). Port skew passes by 3.6 ps at SS. Its slow session slows the clock leaf and
+  the buffer above `u_deskew.sync_now[0]` for setup, and its hold check now takes a swap back
+  only under 1 ps of hold at FF (3 ps before 4d53da2, which gave that buffer back and left the
+  path at -0.7 ps): hold under that buffer is 1.2 ps at FF, and 2.7 to 2.9 ps under four port
+  clock buffers, margins that rest on the session reading hold as sign-off does (both -3.0 ps
+  at the worst endpoint on 25a03a6's ECO).
+- A stage that buffers after routing (flow/scripts/top_eco_route.tcl: repeaters on the slew
+  nets, a buffer after the fixed read path's AND5x1, delay buffers on the last hold endpoints,
+  every other cell held in place) is in the repository and not in the flow. On the routed
+  database the detailed router visits the whole die again (about 15 minutes for its first
+  iteration on 10 threads, 28 to 30 GB), stopped at a scan-enable pin far from every buffer
+  (DRT-1231) until the wires around that pin were taken up, and then did not converge: 153
+  violations after 10 iterations with 22 buffers, most of them shorts of the rerouted read-bus
+  nets in the strip's row (runs/top_route.rst).
 - Global route's repair reads the constraints before any parasitics, so its port budgets take
   their reference register from estimated arrivals; the ECO and the final stage now read them after
   the parasitics, as sign-off does.

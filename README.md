@@ -123,8 +123,8 @@ Known weaknesses, each listed in signoff/pending or runs/:
   flavour), a thin margin. The launch latency of cfg_clk reads the same either way.
 - The top's core_clk tree misses its insertion and skew limits routed: 607.1 ps against 595 and
   100.4 ps against 80 at a deskew register, and the cfg_clk to core_clk balance 100.4 ps against
-  80 (ECO of 25a03a6 and of 4d53da2; 620.3 and 113.5 ps with the ECO of 03709c8; the partitions' registers are
-  reached in 547.5 ps).
+  80 (ECO of 25a03a6 and of 4d53da2; 620.3 and 113.5 ps with the ECO of 03709c8; the
+  partitions' registers are reached in 547.5 ps).
 - The ECO now reads the port registers' clock arrivals as sign-off does (the mean of early and
   late latency against the mean over all registers; before 25a03a6 it read the late arrival
   against the port registers' own mean, 592.4 ps where sign-off reads 519.3 ps, and port skew

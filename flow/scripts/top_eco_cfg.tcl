@@ -164,8 +164,8 @@ proc port_registers {} {
 }
 # the clock arrival at each of the given registers as the port budgets and sign-off read it: the
 # mean of the early and late latency of the active edge, against the mean over every register of
-# the clock (the SDC's helper, /opt/signoff/sdc.tcl). Returns that mean and the registers later than
-# it by more than the aim, with their arrivals, in seconds. On 03709c8's route this session had read
+# the clock (by the procedures that the SDC sources, /opt/signoff/sdc.tcl). Returns that mean and
+# the registers later than it by more than the aim, with their arrivals, in seconds. On 03709c8's route this session had read
 # the late arrival against the port registers' own mean (592.4 ps), where sign-off reads 519.3 ps
 # over all 10,000 registers, so that it took 18 leaves faster and left 189 port registers over
 proc port_arrivals {registers} {

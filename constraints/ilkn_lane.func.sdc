@@ -50,10 +50,11 @@ set_output_delay {*}$outside -max 741.176 $core_outputs
 set_output_delay {*}$outside -min 0.0 $core_outputs
 
 # asynchronous reset
-# rx_rst_n asserts the reset synchronizers of both domains at once and is released through them, so
-# only its delay to their clear pins is bounded
+# rx_rst_n asserts the reset synchronizers of both domains at once and is released through them; its
+# assertion also gates the level and lock outputs at once, so it reaches the top's core_clk registers
+# on whichever edge follows it. Only its delay is bounded
 set_max_delay 500.0 -ignore_clock_latency -from [get_ports rx_rst_n]
-set_false_path -hold -from [get_ports rx_rst_n] ;# released through two synchronizer stages, never sampled on an edge
+set_false_path -hold -from [get_ports rx_rst_n] ;# asynchronous to both clocks: may fall on either side of any edge; the flush keeps the diagnostic sequence, so no two outputs must change on one edge, and the release passes two synchronizer stages
 
 # crossings between rx_clk and core_clk
 # the two clocks are asynchronous, and every path between them ends in a synchronizer, a Gray pointer

@@ -85,7 +85,7 @@ set_output_delay {*}$outside -min 0.0 $axi_outputs
 # each reset asserts its synchronizers at once and is released through them, so only its delay to
 # their clear pins is bounded
 set_max_delay 500.0 -ignore_clock_latency -from [get_ports {core_rst_n rx_rst_n[*]}]
-set_false_path -hold -from [get_ports {core_rst_n rx_rst_n[*]}] ;# released through two synchronizer stages, never sampled on an edge
+set_false_path -hold -from [get_ports {core_rst_n rx_rst_n[*]}] ;# asynchronous to every clock: an assertion may fall on either side of any edge (a lane's gated level and lock flags reach rx_deskew on whichever edge follows it, and the flush keeps the diagnostic sequence), and each release passes two synchronizer stages
 
 # crossings inside the lanes
 # seen only where the lanes are linked as netlists for flat timing; each lane's rx_clk and core_clk

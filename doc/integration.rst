@@ -43,8 +43,9 @@ asserted at any time and is typically held while the SerDes lane is not yet
 locked.
 
 Lane skew between the lanes' recovered data, as it reaches the block, must
-stay within the skew tolerance of the specification. More skew makes the
-latest lane fail hard.
+stay within the skew tolerance of the specification. A skew beyond the
+tolerance but below half a metaframe makes the latest lane fail hard or the
+alignment start again, and the outcome of a larger skew is not specified.
 
 Transmitter
 ===========
@@ -60,7 +61,10 @@ must follow these rules, which the lane-map protocol depends on.
   transmitter takes these bits from ``tx_lane_status[i]`` and ``tx_link_up``.
 * A lane outside the mask still carries framing words, and idle control words
   in its data positions, so that it stays locked at the far end.
-* Bursts: non-final bursts are exactly 32 data words. Every control word
+* Bursts: non-final bursts are exactly 32 data words. From one burst control
+  word to the next there are at least four words (32 bytes, the BurstShort of
+  the Interlaken Protocol Definition), so a final burst of one or two words is
+  followed by idle control words. Every control word
   carries the current XOFF of all 16 channels, taken by our transmitter from
   ``tx_local_xoff``. Our transmitter obeys ``tx_peer_xoff``, and stops sending
   new bursts of a channel within the allowance of the watermark derivation
@@ -98,8 +102,8 @@ Clocks
        insertion delay of up to 595 ps from the port, which the chip tree
        balances against.
    * - ``rx_clk[7:0]``
-     - 805.664 MHz recovered clocks, asynchronous to every other clock and to
-       one another.
+     - Recovered clocks of 805.664 MHz within 200 ppm, asynchronous to every
+       other clock and to one another.
    * - ``scan_clk``
      - 100 MHz from the tester, used in shift mode only.
 
@@ -145,11 +149,14 @@ Hand-off views
      - Abstract with pins, obstructions and supply pins (M7 straps at the top,
        M6 in the partition)
    * - Liberty
-     - Timing model of each level for each corner, SS 0.63 V 100 C and FF
+     - Timing model of each level for each corner, SS 0.63 V 100 C, TT and FF
+       (``ilkn_rx_slow.lib``, ``ilkn_rx_typical.lib``, ``ilkn_rx_fast.lib``
+       and the same for ``ilkn_lane``)
    * - Netlist
      - Verilog netlist after scan insertion and routing
    * - SPEF
-     - Extracted parasitics for each corner
+     - Extracted parasitics, one file for each level. The ASAP7 extraction
+       rules have a single RC corner, so the same file serves SS and FF
    * - SDC
      - Constraints for the ``func`` and ``shift`` modes
 

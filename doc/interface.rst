@@ -153,8 +153,9 @@ budget of 330 ps.
    * - ``tx_lane_status[7:0]``
      - 8
      - Bit i is 1 while lane i is block- and frame-locked, its BER monitor has
-       not tripped, its clock is running and it has not failed hard. Our
-       transmitter sends it as lane_ok in lane i's diagnostic words.
+       not tripped, its clock is running and it has not failed hard since the
+       last bring-up. Our transmitter sends it as lane_ok in lane i's
+       diagnostic words.
    * - ``tx_link_up``
      - 1
      - The link is up (LINK_STATUS.link_up and aligned). Sent as link_ok.
@@ -480,16 +481,20 @@ sideband do not change. ``pkt_valid`` never waits for ``pkt_ready``, and
    * - ``pkt_eop``
      - 1 on the last beat of a packet
    * - ``pkt_empty``
-     - Unused bytes at the end of an EOP beat (0 to 31), 0 on every other beat
+     - Unused bytes at the end of an EOP beat (0 to 31), 0 on every other beat.
+       An EOP beat closed with the error EOP format counts its last word
+       whole
    * - ``pkt_channel``
-     - Channel of the packet, on every beat
+     - Channel of the packet, on every beat. ``pkt_channel[7:4]`` is always 0,
+       and a channel above 15 is delivered under its low four bits
    * - ``pkt_error``
      - Only on an EOP beat: the packet is in error
 
 A beat never holds bytes of two packets. The beats of one channel leave in
 stream order. Packets of different channels may interleave on the bus at
 burst boundaries (eight beats), as they did on the link. A beat of a
-non-final burst is always full.
+non-final burst is always full, except that in the last beat of a short
+non-final burst the words after its end hold no defined value.
 
 A packet ends with ``pkt_error`` on its EOP beat when the far end marked it
 with the error EOP format, when a control word failed CRC24 while it was open,
@@ -581,7 +586,8 @@ counts are the lanes' own counts, which counter_clear does not clear.
      - LINK_STATUS
      - [7:0] active mask (the lane map); [8] link_up (lane map set from the
        far end's mask); [9] aligned (rows are popped); [10] switch armed;
-       [13:11] requested lane (``tx_map_lane``); [14] protocol error
+       [13:11] lane of our last REQ, 0 after a change of the map or while no
+       map is set; [14] protocol error
      - 0x00000000
      - RO, [14] W1C
    * - 0x024
@@ -628,8 +634,8 @@ words between them are outside the map. LANE_FAIL bit i is set when active
 lane i fails hard, and bit 8+i when lane i reports an overflow while no other
 active lane has been empty in that core_clk cycle or the two before it. Writes to METAFRAME and BER reach the lanes
 through their configuration handshake, and a change of the metaframe length
-costs frame lock, so METAFRAME is written while link_enable is 0. Writing 0 to
-link_enable takes the link down at once and drops an armed switch.
+can cost frame lock, so METAFRAME is written while link_enable is 0. Writing
+0 to link_enable takes the link down at once and drops an armed switch.
 
 Requests that meet
 ==================

@@ -39,7 +39,7 @@ frequencies.
      - Value
      - Derivation
    * - rx_clk
-     - 805.664 MHz (1.241212 ns)
+     - 805.664 MHz within 200 ppm (1.241212 ns)
      - 25.78125 Gb/s carried as 32 bits a cycle
    * - Lane words
      - 384.80 M/s (2.599 ns a word)
@@ -73,11 +73,12 @@ frequencies.
        cycles, which is 3.5% above the line
 
 Everything after the steering register handles four lane words a cycle, so a
-row of up to eight words takes two cycles as two groups of four. Three rows
-hold at most eight beats, and the buffer writes one beat a cycle on average,
-so the receive buffer keeps up with every legal packet mix. Nothing ahead of
-the receive buffer ever stalls. The buffer absorbs backpressure from the
-output bus, and its watermarks raise XOFF before it fills.
+row of up to eight words takes two cycles as two groups of four. With burst
+control words at least four words apart (see `Control and data words`_), three
+rows hold at most eight beats, and the buffer writes one beat a cycle on
+average, so the receive buffer keeps up with every legal packet mix. Nothing
+ahead of the receive buffer ever stalls. The buffer absorbs backpressure from
+the output bus, and its watermarks raise XOFF before it fills.
 
 Levels and units
 ================
@@ -305,7 +306,10 @@ payload bit 63 at 1.
 
 An idle control word carries no data after it and has SOP and type at 0. A
 packet's non-final bursts are exactly 256 bytes (32 data words), and its final
-burst is 1 to 32 words. The words of the stream go across the active lanes in
+burst is 1 to 32 words. From one burst control word to the next there are at
+least four words (32 bytes, the BurstShort of the Interlaken Protocol
+Definition), so a final burst of one or two words is followed by idle control
+words. The words of the stream go across the active lanes in
 increasing lane order, one row at a time.
 
 In a stream slot the header alone tells a control word from a data word and
@@ -387,20 +391,21 @@ Descrambler and metaframe lock
 ------------------------------
 
 ``lane_frame_lock`` hunts for a sync word while block-locked and then follows
-the metaframe positions at the configured length. The lane is frame-locked on
+the metaframe positions at the configured length. A length written below the
+lane's position ends the metaframe on the next word. The lane is frame-locked on
 the fourth sync word found at the metaframe spacing, and that sync word is
 the first word written to the elastic buffer. The lock is lost on four
-consecutive missing sync words, or on three consecutive scrambler-state words
-that disagree with the descrambler's own state. ``lane_descrambler`` loads its
-state from every scrambler-state word.
+consecutive missing sync words, on three consecutive scrambler-state words
+that disagree with the descrambler's own state, or with block lock.
+``lane_descrambler`` loads its state from every scrambler-state word.
 
 Diagnostic CRC32 and lane mask
 ------------------------------
 
-``lane_crc32`` checks each metaframe's diagnostic word. A failure adds one to
-``lane_crc32_errors``. When the check passes, the word's mask bits 41:34 are
-presented on ``lane_diag_mask`` and ``lane_diag_seq`` toggles, so the top can
-tell a renewed mask from an unchanged one.
+``lane_crc32`` checks each metaframe's diagnostic word from frame lock on. A
+failure adds one to ``lane_crc32_errors``. When the check passes, the word's
+mask bits 41:34 are presented on ``lane_diag_mask`` and ``lane_diag_seq``
+toggles, so the top can tell a renewed mask from an unchanged one.
 
 BER monitor
 -----------
@@ -439,8 +444,8 @@ and is reported once as a one-cycle ``lane_overflow`` pulse in core_clk.
 The read side presents ``lane_level``, the number of words in the buffer as
 the read side sees it, in a register. If ``rd_pop`` is 1 at a core_clk edge,
 the read port register loads the head word at that edge and the read pointer
-advances. A pop with no word available, as ``lane_level`` shows it less a pop taken on the
-previous edge, is an error of the top. The lane then
+advances. A pop with no word available, as ``lane_level`` shows it less a pop
+on the previous edge that loaded a word, is an error of the top. The lane then
 loads an all-zero word with control 0 and does not move its pointer.
 
 Status loop
@@ -560,11 +565,12 @@ Both bounds are met by exactly one value:
 
 The stall rule must change ``rd_pop`` no later than the second edge after the
 top's level register shows T. With these values, a lane whose skew is at most
-S_max never trips the rule, a skew of S_max + 4 words or more always trips it
-on the latest lane (E then shows at least S - 1 >= T words while L is empty),
-and in between either outcome is correct. At bring-up, a skew beyond the
-tolerance overflows an early lane while it waits for the latest lane's sync
-word, and rx_deskew starts the alignment again.
+S_max never trips the rule, a skew of S_max + 4 words or more, below half a
+metaframe, always trips it on the latest lane (E then shows at least S - 1 >= T
+words while L is empty), and in between either outcome is correct. At bring-up, a skew beyond the
+tolerance can instead overflow an early lane while it waits for the latest
+lane's sync word, and rx_deskew starts the alignment again. The outcome of a
+skew of half a metaframe or more is not specified.
 
 Lane status
 -----------
@@ -682,8 +688,10 @@ result and slot flag, and drives the peer flow control and the peer's
 lane-map messages.
 
 ``tx_peer_xoff`` takes the flow-control field of every control word that
-passes CRC24. It is all ones after reset, and from any CRC24 failure or any
-hard failure of an active lane until a control word passes CRC24.
+passes CRC24. It is all ones after reset and from any CRC24 failure until a
+control word passes CRC24. It is also all ones for as long as an active lane
+has failed hard, even while control words pass, and then until a control word
+passes CRC24.
 
 Packer
 ------
@@ -699,8 +707,9 @@ Rules for bursts and errors:
 
 * A burst goes to the channel named by the control word before it. Channel
   numbers above 15 are not supported: such a burst is kept under the low four
-  bits of its channel number, which ``pkt_channel`` also carries, and gets
-  the sticky error. The length of a burst is not checked.
+  bits of its channel number, which ``pkt_channel`` also carries (its bits 7:4
+  are always 0), and gets the sticky error. The length of a burst is not
+  checked.
 * A burst with SOP on a channel with no open packet opens a packet. A burst
   without SOP continues the channel's open packet.
 * A control word that passes CRC24 and carries an EOP format closes the
@@ -791,20 +800,23 @@ The buffer holds 512 lines of 512 bits (32 KB), each line two beats.
 The buffer is one queue of lines in arrival order. The line writer pairs
 consecutive beats in order, whatever packet or channel they belong to. On each
 even cycle it writes a full line if two beats wait, and a half line (beat 1
-not valid) only if one beat waits and nothing is in flight behind it. Lines
-are read on odd cycles, so every single-port macro has at most one access a
-cycle, and a line read is captured in the cycle after the read. The output
-skips beats whose valid bit is 0.
+not valid) only if one beat waits and no word of a row, idle control words
+included, is in flight behind it. On a link that carries only idle control
+words, a lone beat therefore waits for the next framing rows, up to one
+metaframe. Lines are read on odd cycles, so every single-port macro has at
+most one access a cycle, and a line read is captured in the cycle after the
+read. The output skips beats whose valid bit is 0.
 
 Occupancy is kept in lines for the total and in beats for each of the 16
 channels, by the low four bits of the channel in the stored sideband. A beat
 counts from its line write until it is captured from its line read, and a
-write and a read in the same cycle both count.
+write and a read in the same cycle both count. Up to six beats, two lines read
+ahead and the two output registers, are captured and no longer count.
 
 When the buffer holds 512 lines the line writer stops, and a beat from the
 packer that finds the beat queue full is dropped and counted in DROPPED.
 The packet it belongs to is delivered without it and without an error flag.
-This happens only when the far end ignores XOFF.
+This happens only when the far end ignores XOFF or BurstShort.
 
 Watermarks
 ----------
@@ -952,7 +964,9 @@ REQ or ACK after both fall.
 Lanes are removed one at a time. A request starts only while the lanes are
 aligned, nothing is armed and more than MIN_LANES lanes are active. It names
 the lowest-numbered tripped lane and holds it until that lane no longer trips,
-which it stops doing when it leaves the lane map. While a switch is armed,
+which it stops doing when it leaves the lane map. A pending request is
+withdrawn when the link goes down and starts again once the lanes are
+aligned. While a switch is armed,
 ``tx_map_ack`` replaces ``tx_map_req``. The minimum applies only to our
 requests, since the map must match what the far end sends. A removed lane is
 still locked and drained but no longer destriped, and it comes back only when
@@ -990,8 +1004,9 @@ second review of the plan added cases. The following rules were decided:
    used only as one of two agreeing copies of a REQ, ACK or ANNOUNCE, so on
    its own a failed word neither changes ``tx_peer_map_req`` or
    ``tx_peer_map_ack`` nor arms a switch.
-6. ``tx_peer_xoff`` is all ones after reset and from any CRC24 failure or
-   hard lane failure until a control word passes CRC24.
+6. ``tx_peer_xoff`` is all ones after reset and from any CRC24 failure until a
+   control word passes CRC24, and for as long as an active lane has failed
+   hard and then until a control word passes CRC24.
 
 Protocol errors
 ---------------
@@ -1007,7 +1022,8 @@ Bring-up
 --------
 
 After a core reset, or while CONTROL.link_enable is 0, ``tx_link_up`` is 0 and
-the output is idle. When link_enable is 1, rx_lane_map waits for
+the output delivers the beats already in the receive buffer and is then idle.
+When link_enable is 1, rx_lane_map waits for
 renewed diagnostic masks of two locked lanes that pass CRC32, agree, and each
 include their own lane, sets the
 lane map from their mask (LINK_STATUS.link_up), and only then lets rx_deskew
@@ -1174,9 +1190,9 @@ top has two (core_clk and cfg_clk).
 The cfg_clk divider is a register on core_clk, held at 0 during a core reset,
 followed by a ``clock_buf`` as the generated clock's source and the cfg_clk
 mux. ``cfg_phase`` is 1 in each core_clk cycle that ends on a rising edge of
-cfg_clk, and 0 in every other cycle, including while the divider is held. The
-one exception is the first cfg_clk edge after a core reset, which
-``cfg_phase`` does not mark, because the cfg domain is still in reset on it.
+cfg_clk, and 0 in every other cycle, including while the divider is held.
+``cfg_phase`` also marks the first cfg_clk edge after a core reset (edge 3
+after ``core_rst_n`` rises), on which the AXI4-Lite readies are still 0.
 
 The fixed read path
 -------------------
@@ -1274,9 +1290,11 @@ Lane reset
 synchronizer on rx_clk, and the read side through a second synchronizer on
 core_clk, which asserts the read-side flush at once. During the flush the
 lane's core_clk outputs show their reset values (``lane_level`` 0, the lock,
-trip and overflow flags 0), a pop loads an all-zero word, and the read pointer
-is held at zero. The flush ends on the second core_clk edge after the read side
-sees, through a synchronizer, that the write side is in reset with its pointer
+trip and overflow flags 0, ``lane_diag_mask`` 0), a pop loads an all-zero
+word, and the read pointer is held at zero. ``lane_diag_seq`` keeps its value
+through the flush, so that a lane reset never reads at the top as a renewed
+mask, and only a core reset clears it. The flush ends on the second core_clk
+edge after the read side sees, through a synchronizer, that the write side is in reset with its pointer
 cleared. By then every bit of the synchronized write pointer has settled at
 zero, even if the clear was sampled half done. With rx_clk stopped, the flush
 holds until the clock runs.
@@ -1306,7 +1324,8 @@ Effect on the ports
    * - ``tx_lane_status``
      - 0, each bit rises when its lane is healthy again
      - Bit i falls within five core_clk cycles and stays 0 until the lane is
-       locked again
+       locked again and, if it failed hard as an active lane, until the next
+       bring-up
    * - ``tx_link_up``
      - 0 until bring-up is complete
      - Unchanged
@@ -1332,7 +1351,8 @@ Effect on the ports
      - 0 at once; the readies rise after edge 5 after ``core_rst_n`` rises
      - Unchanged
    * - ``axi_bresp``, ``axi_rresp``, ``axi_rdata``
-     - 0
+     - ``axi_bresp`` and ``axi_rresp`` 0 from edge 5 after ``core_rst_n``
+       rises; ``axi_rdata`` holds no defined value while ``axi_rvalid`` is 0
      - Unchanged
    * - ``scan_out``
      - Not used in func mode

@@ -270,6 +270,7 @@ module ilkn_lane #(
         .rx_ber_threshold   (ber_threshold),
         .core_clk           (core_clock),
         .core_rst           (read_flush),
+        .seq_rst            (core_reset),
         .cfg_mf_len         (cfg_mf_len),
         .cfg_ber_window     (cfg_ber_window),
         .cfg_ber_threshold  (cfg_ber_threshold),

@@ -57,12 +57,12 @@ module lane_frame_lock (
                 word_is_state <= 1'b1;
             end
 
-            // metaframe position
+            // metaframe position; a length written below the position ends the metaframe at once
             if (word_valid & tracking) begin
                 position <= word_is_diag ? 11'd0 : position_next;
                 word_is_sync <= word_is_diag;
                 word_is_state <= word_is_sync;
-                word_is_diag <= ~word_is_diag & (position_next == mf_len);
+                word_is_diag <= ~word_is_diag & (position_next >= mf_len);
             end
 
             // four sync words at the metaframe spacing

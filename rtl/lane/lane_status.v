@@ -14,6 +14,7 @@ module lane_status (
     output reg  [15:0] rx_ber_threshold,
     input  wire        core_clk,
     input  wire        core_rst,
+    input  wire        seq_rst,
     input  wire [10:0] cfg_mf_len,
     input  wire [4:0]  cfg_ber_window,
     input  wire [15:0] cfg_ber_threshold,
@@ -151,9 +152,17 @@ module lane_status (
     always @(posedge core_clk) begin
         if (core_rst) begin
             lane_diag_mask <= 8'd0;
-            lane_diag_seq <= 1'b0;
         end else if (mask_toggle_sync != mask_previous) begin
             lane_diag_mask <= mask_held;
+        end
+    end
+
+    // the sequence bit keeps its value through a flush, so that a lane reset never reads at the top
+    // as a renewed mask; only a core reset clears it
+    always @(posedge core_clk) begin
+        if (seq_rst) begin
+            lane_diag_seq <= 1'b0;
+        end else if (~core_rst & (mask_toggle_sync != mask_previous)) begin
             lane_diag_seq <= ~lane_diag_seq;
         end
     end

@@ -20,11 +20,16 @@ module lane_frame_lock_unit_tb;
         if (errors < 30) $display("FAIL %0t: %s", $time, text);
     endtask
 
-    // the transmitted stream: position in the metaframe and a count of the sync words sent
+    // the transmitted stream: its metaframe length, position in the metaframe and a count of the
+    // sync words sent
+    int length = MF;
     int position = 0;
     int syncs_sent = 0;
     int lock_sync = -1;
     bit check_positions = 0;
+    int words_sent = 0;
+    int write_word = 0;
+    int sync_flagged [$];
 
     // one word every other cycle, with the flags naming the word on the input while it is valid
     task automatic send(logic [1:0] header, logic [63:0] payload);
@@ -35,7 +40,7 @@ module lane_frame_lock_unit_tb;
         #10;
         checks++;
         if (check_positions && locked) begin
-            if (word_is_sync !== (position == 0) || word_is_state !== (position == 1) || word_is_diag !== (position == MF - 1))
+            if (word_is_sync !== (position == 0) || word_is_state !== (position == 1) || word_is_diag !== (position == length - 1))
                 fail($sformatf("flags sync %b state %b diag %b at position %0d", word_is_sync, word_is_state, word_is_diag, position));
         end
         if (word_locked && !locked) begin
@@ -43,6 +48,8 @@ module lane_frame_lock_unit_tb;
             if (position != 0 || header != 2'b10 || payload != SYNC_WORD) fail("lock found on a word that is no sync word");
             lock_sync = syncs_sent;
         end
+        if (locked && word_is_sync) sync_flagged.push_back(words_sent);
+        words_sent++;
         @(negedge clk);
         word_valid = 0;
     endtask
@@ -57,7 +64,7 @@ module lane_frame_lock_unit_tb;
         end else begin
             send(2'b01, {$urandom(), $urandom()});
         end
-        position = (position == MF - 1) ? 0 : position + 1;
+        position = (position == length - 1) ? 0 : position + 1;
     endtask
 
     task automatic words(int count);
@@ -71,6 +78,23 @@ module lane_frame_lock_unit_tb;
         @(negedge clk);
         state_checked = 0;
         state_mismatch = 0;
+    endtask
+
+    // reset, then lock on a stream of the given metaframe length
+    task automatic relock_at(int stream_length);
+        check_positions = 0;
+        while (position != 0) next_word();
+        length = stream_length;
+        mf_len = 11'(stream_length - 1);
+        @(negedge clk);
+        rst = 1;
+        @(negedge clk);
+        rst = 0;
+        lock_sync = -1;
+        while (!locked) next_word();
+        check_positions = 1;
+        words(2 * stream_length);
+        expect_lock(1, $sformatf("at %0d-word metaframes", stream_length));
     endtask
 
     task automatic expect_lock(bit want, string when);
@@ -148,6 +172,58 @@ module lane_frame_lock_unit_tb;
         @(negedge clk);
         rst = 0;
         expect_lock(0, "after reset");
+
+        // the far end moves from 256-word to 64-word metaframes at a boundary, and the length is
+        // written 84 words later, past the new length and out of phase, so the metaframe ends at
+        // once and the lock is lost on the fourth sync word missing at the new spacing
+        relock_at(256);
+        check_positions = 0;
+        while (position != 0) next_word();
+        length = 64;
+        words(84);
+        mf_len = 63;
+        write_word = words_sent;
+        sync_flagged.delete();
+        while (locked && words_sent - write_word < 8 * 64) next_word();
+        checks++;
+        if (sync_flagged.size() == 0)
+            fail($sformatf("no sync position in the %0d words after the length was written at position 84", words_sent - write_word));
+        else if (sync_flagged[0] - write_word > 64)
+            fail($sformatf("first sync position %0d words after the length was written at position 84", sync_flagged[0] - write_word));
+        for (int n = 1; n < sync_flagged.size(); n++) begin
+            checks++;
+            if (sync_flagged[n] - sync_flagged[n - 1] != 64)
+                fail($sformatf("sync positions %0d words apart at a length of 64", sync_flagged[n] - sync_flagged[n - 1]));
+        end
+        checks++;
+        if (locked) fail($sformatf("frame lock kept %0d words after the length was written out of phase", words_sent - write_word));
+        else if (words_sent - write_word > 4 * 64) fail($sformatf("frame lock lost %0d words after the length was written", words_sent - write_word));
+        else $display("length written out of phase: lock lost %0d words later, %0d sync positions", words_sent - write_word, sync_flagged.size());
+
+        // it then locks in phase at 64
+        check_positions = 0;
+        lock_sync = -1;
+        while (!locked) next_word();
+        check_positions = 1;
+        words(2 * 64);
+        expect_lock(1, "at 64-word metaframes after the change");
+
+        // the same change with the length written in phase, at position 126 in time to end the
+        // second 64-word metaframe, and at position 40 inside the first
+        for (int early = 0; early < 2; early++) begin
+            relock_at(256);
+            check_positions = 0;
+            while (position != 0) next_word();
+            length = 64;
+            words(early ? 40 : 126);
+            mf_len = 63;
+            write_word = words_sent;
+            words(64 - position);
+            check_positions = 1;
+            words(8 * 64);
+            expect_lock(1, $sformatf("with the length written in phase at position %0d", early ? 40 : 126));
+            $display("length written in phase at position %0d: locked %b %0d words later", early ? 40 : 126, locked, words_sent - write_word);
+        end
         $display("%0d checks", checks);
         if (errors == 0) $display("PASS");
         else $display("FAILED %0d checks", errors);

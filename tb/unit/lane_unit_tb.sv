@@ -293,6 +293,34 @@ module lane_unit_tb;
     int ber_trip_seen = 0;
     always @(posedge core_clk) if (lane_ber_trip) ber_trip_seen++;
 
+    // changes of lane_diag_seq while watched, on a clock edge or not
+    bit seq_watch = 0;
+    int seq_moves = 0;
+    longint seq_moved_at = 0;
+    always @(lane_diag_seq) if (seq_watch) begin
+        if (seq_moves == 0) seq_moved_at = $time;
+        seq_moves++;
+    end
+
+    // waits for a renewal that leaves lane_diag_seq at want
+    task automatic renewal_to(logic want, string when);
+        logic seq_previous;
+        int cycles = 0;
+        do begin
+            seq_previous = lane_diag_seq;
+            @(posedge core_clk);
+            #1;
+            cycles++;
+        end while (!(lane_diag_seq != seq_previous && lane_diag_seq == want) && cycles < 1000);
+        if (cycles >= 1000) fail($sformatf("no renewal to lane_diag_seq %b %s", want, when));
+    endtask
+
+    // lane resets for lane_diag_seq: rx_rst_n falls this many ps before a core edge, for a pulse
+    // of this length, once the renewals since the core reset leave seq at this value
+    int seq_reset_lead [4] = '{5, 470, 935, 250};
+    int seq_reset_pulse [4] = '{6580, 1300, 6580, 1300};
+    logic seq_reset_value [4] = '{1, 1, 1, 0};
+
     initial begin
         int t_block, t_frame;
         repeat (5) @(posedge core_clk);
@@ -375,6 +403,74 @@ module lane_unit_tb;
             $display("after %s: matched %0d more words, frame lock %0d",  r == 0 ? "lane reset" : r == 1 ? "core reset" : "header burst", matched - matched_before, lane_frame_lock);
             if (matched - matched_before < 300) fail("too few words after reset");
         end
+        // a lane reset keeps lane_diag_seq, since the top reads any toggle as a renewed mask, and
+        // the first mask after the relock toggles it
+        for (int r = 0; r < 4; r++) begin
+            logic seq_held, seq_relocked;
+            longint fall_at;
+            int checked_before, cycles;
+            renewal_to(seq_reset_value[r], $sformatf("before lane reset %0d", r));
+            repeat (20) @(posedge core_clk);
+            realign = 1;
+            #(940 - seq_reset_lead[r]);
+            seq_held = lane_diag_seq;
+            seq_moves = 0;
+            seq_watch = 1;
+            fall_at = $time;
+            rx_rst_n = 0;
+            #(seq_reset_pulse[r]);
+            rx_rst_n = 1;
+            repeat (3) @(posedge core_clk);
+            mask_mf = -1;
+            realign = 0;
+            checked_before = diag_checked;
+            fork
+                begin wait (lane_frame_lock); end
+                begin #(10_000_000); end
+            join_any
+            disable fork;
+            seq_watch = 0;
+            if (!lane_frame_lock) fail($sformatf("no relock after lane reset %0d", r));
+            if (seq_moves != 0 || lane_diag_seq !== seq_held)
+                fail($sformatf("lane_diag_seq %b before lane reset %0d (%0d ps before a core edge), %b at relock after %0d changes, the first %0d ps after rx_rst_n fell",
+                               seq_held, r, seq_reset_lead[r], lane_diag_seq, seq_moves, seq_moved_at - fall_at));
+            seq_relocked = lane_diag_seq;
+            cycles = 0;
+            while (lane_diag_seq === seq_relocked && cycles < 1000) begin
+                @(posedge core_clk);
+                cycles++;
+            end
+            repeat (2) @(negedge core_clk);
+            if (lane_diag_seq === seq_relocked) fail($sformatf("no renewed mask after lane reset %0d", r));
+            else if (diag_checked == checked_before) fail($sformatf("renewed mask after lane reset %0d not checked", r));
+            $display("lane reset %0d, %0d ps before a core edge for %0d ps: lane_diag_seq %b before, %b at relock, %b after the first mask",
+                     r, seq_reset_lead[r], seq_reset_pulse[r], seq_held, seq_relocked, lane_diag_seq);
+        end
+
+        // a core reset still clears it
+        renewal_to(1'b1, "before the core reset");
+        repeat (20) @(posedge core_clk);
+        realign = 1;
+        core_rst <= 1;
+        repeat (7) @(posedge core_clk);
+        if (lane_diag_seq !== 1'b0) fail("lane_diag_seq not cleared by a core reset");
+        core_rst <= 0;
+        seq_moves = 0;
+        seq_watch = 1;
+        repeat (3) @(posedge core_clk);
+        mask_mf = -1;
+        realign = 0;
+        fork
+            begin wait (lane_frame_lock); end
+            begin #(10_000_000); end
+        join_any
+        disable fork;
+        seq_watch = 0;
+        if (!lane_frame_lock) fail("no relock after the core reset for lane_diag_seq");
+        if (seq_moves != 0) fail("lane_diag_seq moved between the core reset and the relock");
+        renewal_to(1'b1, "after the core reset");
+        repeat (300) @(posedge core_clk);
+
         // overflow
         popping = 0;
         repeat (400) @(posedge core_clk);

@@ -504,8 +504,9 @@ the burst before it ends at once, and anything more that the far end sends of
 it arrives as a packet of its own, with ``pkt_sop`` on its first beat and
 ``pkt_error`` on its last. A burst with SOP on a channel whose packet is open first closes that packet
 with a one-byte EOP beat (``pkt_empty`` 31) and ``pkt_error``, so every packet
-ends with an EOP beat. Beats dropped on a full buffer are counted in
-DROPPED and are not flagged.
+ends with an EOP beat. Beats dropped on a full buffer, or beyond the packer's
+queue after a run of failed control words, are counted in DROPPED and are not
+flagged.
 
 AXI4-Lite behaviour
 ===================
@@ -620,7 +621,7 @@ counts are the lanes' own counts, which counter_clear does not clear.
      - RO
    * - 0x088
      - DROPPED
-     - [31:0] beats dropped on a full buffer
+     - [31:0] beats dropped on a full buffer or beyond the packer's queue
      - 0x00000000
      - RO
    * - 0x08C

@@ -649,14 +649,28 @@ searched again.
 A row is popped when every active, not failed lane has a word available, no
 row was popped on the previous edge, and fewer than three rows were popped on
 the previous seven edges. rx_deskew numbers the rows by metaframe position
-and metaframe number (eight bits, counted from alignment) and checks that
-every row at position 0 is all sync words. A row that fails this check starts
-a new search. When the search ends, rx_deskew marks the realignment to
-rx_crc24, and `Packer`_ gives what becomes of the packets that are open across
-it.
+and metaframe number (eight bits, counted from alignment) and checks every
+lane's word in each row at position 0. An active, not failed lane whose word
+there is not a sync word is suspect, and it fails hard if its word in the next
+row (position 1) is not a scrambler-state word either. A lane that has slipped
+by a word or lost its framing holds other words at both positions, so it is
+failed before the first data row of the metaframe is popped. A sync word
+spoiled by a bit or header error leaves the scrambler-state word intact, and
+the lane stays in the row with only its diagnostic CRC32 of that metaframe
+failing. Framing rows are never destriped, so the suspect lane's words in
+these two rows serve only this check, and the other lanes' words are handled
+as in any framing row.
+
+The row pops end when no lane is left to pop, because every active lane has
+failed or because rx_lane_map gives an empty map for the first data row of a
+metaframe (see `Removal of a lane`_). They also end when rx_lane_map
+withdraws the alignment (see `Bring-up`_). When the next search ends,
+rx_deskew marks the realignment to rx_crc24, and `Packer`_ gives what becomes
+of the packets that are open across it.
 
 During row pops an active lane fails hard when it loses block or frame lock,
-when its clock stops, or by the stall rule of `Stall threshold T`_.
+when its clock stops, when its sync and scrambler-state words are out of place
+as above, or by the stall rule of `Stall threshold T`_.
 
 Lanes outside the row, inactive or failed, are drained: each is popped
 whenever it has a word available, and its words are discarded. A failed
@@ -700,8 +714,19 @@ rx_packer forms beats of up to four data words of one burst. A non-final burst
 is exactly eight beats, so a beat never spans two bursts or two packets. A
 beat is closed by the word that follows it: a data word closes it as a
 non-final beat, and a control word gives it its EOP, empty count and error.
-The packer can complete two beats in one cycle, and it feeds the beat queue,
-which is three two-beat line slots that the macros are written from. It keeps an open flag and a sticky error for each of the 16 channels.
+A group of four words can close up to eight beats, because a control word can
+close two: the beat of the burst before it, and a one-byte EOP beat for a SOP
+on a channel whose packet is open. The packer passes at most two beats a cycle
+to the beat queue of the receive buffer, which is three two-beat line slots
+that the macros are written from. Further beats wait in the packer's own queue
+of six beats, which is drained two a cycle and before any newer beat, so the
+beats keep their stream order and every beat keeps its own words. The queue
+holds the eight beats of a group that finds it empty. A beat for which it has
+no room is dropped whole, with its words, and counted in DROPPED. This happens
+only when the groups since the queue was last empty have closed more than six
+beats beyond two for every cycle, which a stream that keeps BurstShort and has
+no failed control word never does. The packer keeps an open flag and a sticky
+error for each of the 16 channels.
 
 Rules for bursts and errors:
 
@@ -816,7 +841,8 @@ ahead and the two output registers, are captured and no longer count.
 When the buffer holds 512 lines the line writer stops, and a beat from the
 packer that finds the beat queue full is dropped and counted in DROPPED.
 The packet it belongs to is delivered without it and without an error flag.
-This happens only when the far end ignores XOFF or BurstShort.
+This happens only when the far end ignores XOFF or BurstShort, or after a run
+of failed control words has closed more beats than the line writer takes.
 
 Watermarks
 ----------
@@ -913,9 +939,10 @@ Removal of a lane
 
 1. An active lane trips when it fails hard or its BER monitor trips. A lane
    fails hard when its recovered clock stops (``lane_clock_ok`` falls), it
-   loses block or frame lock, or the stall rule fails it. rx_lane_map then
-   drives ``tx_map_req`` with ``tx_map_lane``, and our transmitter repeats
-   REQ(lane).
+   loses block or frame lock, its sync and scrambler-state words are out of
+   place (see `Deskew and steering`_), or the stall rule fails it.
+   rx_lane_map then drives ``tx_map_req`` with ``tx_map_lane``, and our
+   transmitter repeats REQ(lane).
 2. The far end answers with ANNOUNCE(lane, countdown) in each control word.
    The countdown starts at 2 or more and falls by one at each of its
    metaframe boundaries. The far end sends no ANNOUNCE in the target
@@ -950,6 +977,14 @@ reach rx_lane_map before rx_deskew decides the pop of the first data row of
 n+1. At the line rate that pop comes four rows, about eleven core_clk cycles,
 after the diagnostic row, and the lanes' diagnostic masks must arrive within
 that time of the diagnostic word entering the levels.
+
+A copy that restores a lane, drops more than one or disagrees with another is
+therefore known by the same time. rx_lane_map then empties the map that it
+gives rx_deskew for the first data row of n+1, on the edge that would load a
+good one. rx_deskew pops no row under an empty map and leaves the row pops
+instead, so no row of n+1 is destriped before the alignment ends. A metaframe
+without a good copy is found only at the pop of that row, so that row and at
+most one more are destriped under the old map before the alignment ends.
 
 REQ and ACK from the far end are accepted from a control word that passes
 CRC24, or from two successive control words that carry the same field and came
@@ -1031,7 +1066,7 @@ align (LINK_STATUS.aligned). ``tx_link_up`` is 1 while both are. A reset at
 one end therefore never
 restores a removed lane on its own. The link goes down, and bring-up starts
 again, on the diagnostic conditions of step 6 of `Removal of a lane`_, a
-failed check of a sync row, or a write of 0 to link_enable.
+hard failure of every active lane, or a write of 0 to link_enable.
 
 Floorplan
 =========

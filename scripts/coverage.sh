@@ -69,7 +69,11 @@ bench() {
 rtl="rtl/common/*.v rtl/lane/*.v rtl/top/*.v"
 top_runs=$(python3 -c 'import json; print(" ".join(entry.lstrip("+") for entry in json.load(open("designs/ilkn_rx.json"))["bench"]["plusargs"]))')
 
-# top bench, the runs of the sign-off configuration
+# regression runs of the top bench beyond the sign-off configuration's twelve
+top_runs="$top_runs test=sync_header_removal test=sync_word_faults test=clock_glitch test=diag_restore"
+top_runs="$top_runs test=diag_drop_two test=dropped_count"
+
+# top bench, the runs of the sign-off configuration and the regression runs
 bench top ilkn_rx_tb "^BENCH PASS$" "--timescale 1ps/1ps" "$(echo $rtl tb/models/*.v $cells tb/ilkn_rx_tb.sv)" $top_runs
 
 # lane unit bench, at the partition's depth

@@ -201,7 +201,10 @@ module ilkn_rx_tb;
     end
   end
 
-  assign rx_clk = rx_clk_raw & rx_clk_enable;
+  // a pulse on rx_clk_glitch is an extra rx_clk edge with the same data
+  logic [7:0] rx_clk_glitch = 8'h00;
+
+  assign rx_clk = (rx_clk_raw & rx_clk_enable) | rx_clk_glitch;
 
   initial begin
     scan_clk = 1'b0;
@@ -363,6 +366,35 @@ module ilkn_rx_tb;
   int control_slot = -1;
   bit lose_restarted = 1'b0;
 
+  // one lane's sync word of one metaframe sent with another header or flipped payload bits
+  int sync_lane = -1;
+  longint sync_metaframe = -1;
+  logic [1:0] sync_header = 2'b10;
+  logic [63:0] sync_flip = 64'h0;
+
+  // invalid headers on one lane's data and skip words, one row in every data_header_period, so the stream is intact
+  int data_header_lane = -1;
+  int data_header_period = 40;
+
+  // what the far end spoiled, for the lanes' error counts: headers by lane, metaframes by metaframe * 8 + lane
+  longint spoiled_headers [8];
+  bit spoiled_metaframes [longint];
+
+  // a mask of the far end's own choice in the diagnostic words of one metaframe, striped from the next
+  longint forced_mask_metaframe = -1;
+  logic [7:0] forced_mask = 8'h00;
+
+  // the far end's stream by word index, for the order of the delivered data words
+  bit track_stream = 1'b0;
+  longint stream_count = 0;
+  bit stream_control [longint];
+  int stream_slot [longint];
+  int stream_lanes [longint];
+  longint stream_row [longint];
+  longint data_index [logic [63:0]];
+  longint unread_metaframe = -1;
+  longint stream_last [16];
+
   // data words sent as zeros in one lane's slot, and the rows from which that lane's slot holds error words
   int zero_lane = -1;
   int error_lane = -1;
@@ -402,8 +434,11 @@ module ilkn_rx_tb;
       scrambler[lane] = 58'h0;
       crc32_state[lane] = 32'hFFFF_FFFF;
       disparity[lane] = 0;
+      spoiled_headers[lane] = 0;
     end
     for (int channel = 0; channel < channel_total; channel++) open_packet[channel] = -1;
+    for (int channel = 0; channel < channel_total; channel++) stream_last[channel] = -1;
+    for (int channel = 0; channel < channel_total; channel++) beat_cursor[channel] = 0;
     for (int k = 0; k < 8; k++) recent_xoff[k] = 16'h0000;
     for (int k = 0; k < LOOP_DEPTH; k++) loop_line[k] = 24'h0;
   end
@@ -758,12 +793,14 @@ module ilkn_rx_tb;
     metaframe = row / far_mf;
     position = int'(row % far_mf);
     if (position == 0) far_boundary(metaframe);
+    if (position == 0 && forced_mask_metaframe >= 0 && metaframe == forced_mask_metaframe + 1) far_mask = forced_mask;
     far_listen(metaframe);
     lanes = active_count(far_mask);
     slot = 0;
     if (position == far_mf - 1) begin
       mask_next = far_mask;
       if (far_state == 1 && far_committed && announce_target == metaframe + 1) mask_next[announce_lane] = 1'b0;
+      if (metaframe == forced_mask_metaframe) mask_next = forced_mask;
     end
     for (int lane = 0; lane < lane_total; lane++) begin
       logic [1:0] header;
@@ -780,6 +817,14 @@ module ilkn_rx_tb;
         crc32_state[lane] = crc32_update(crc32_state[lane], {header, payload});
         apply = 1'b0;
         payload = scramble(lane, payload, 1'b0);
+        if (lane == sync_lane && metaframe == sync_metaframe) begin
+          header = sync_header;
+          payload ^= sync_flip;
+          spoiled_metaframes[metaframe * 8 + lane] = 1'b1;
+          if (header == 2'b00 || header == 2'b11) spoiled_headers[lane]++;
+          note($sformatf("far end: sync word of lane %0d in metaframe %0d sent with header %b, payload %016h",
+                         lane, metaframe, header, payload));
+        end
       end else if (position == 1) begin
         crc32_state[lane] = crc32_update(crc32_state[lane], {header, 6'b001010, 58'h0});
         void'(scramble(lane, 64'h0, 1'b0));
@@ -801,6 +846,14 @@ module ilkn_rx_tb;
           zero_slot = lane == zero_lane;
           word = stream_word(row, slot, position, lanes);
           if (lane == error_lane && row >= error_row && word_packet >= 0) mark_packet(word_packet, 1'b1, 1'b0);
+          if (track_stream) begin
+            stream_control[stream_count] = word[65:64] == 2'b10;
+            stream_slot[stream_count] = slot;
+            stream_lanes[stream_count] = lanes;
+            stream_row[stream_count] = row;
+            if (word[65:64] == 2'b01) data_index[word[63:0]] = stream_count;
+            stream_count++;
+          end
           slot++;
         end else begin
           logic [63:0] idle;
@@ -821,6 +874,14 @@ module ilkn_rx_tb;
         headers_spoiled++;
         if (metaframe != header_last_metaframe) header_metaframes++;
         header_last_metaframe = metaframe;
+      end
+
+      // data words stay data words with header 2'b00, and control words are left alone
+      if (lane == data_header_lane && row % data_header_period == 0
+          && (position == 2 || (position > 2 && position < far_mf - 1 && header == 2'b01))) begin
+        if (header != 2'b00) spoiled_headers[lane]++;
+        header = 2'b00;
+        spoiled_metaframes[metaframe * 8 + lane] = 1'b1;
       end
 
       // running disparity by inversion of the payload
@@ -999,6 +1060,107 @@ module ilkn_rx_tb;
     end
   endfunction
 
+  // the stream may break only where a control word ends a burst, or between rows where a gap of whole rows lies
+  function automatic bit stream_break_after(longint index);
+    if (stream_control.exists(index + 1) && stream_control[index + 1]) return 1'b1;
+    return stream_slot[index] == stream_lanes[index] - 1;
+  endfunction
+
+  function automatic bit stream_break_before(longint index);
+    if (stream_control.exists(index - 1) && stream_control[index - 1]) return 1'b1;
+    return stream_slot[index] == 0;
+  endfunction
+
+  // every data word of a packet, with pkt_error or without, is the next word of the far end's stream after the
+  // packet's previous one, or follows it across such a break
+  function automatic void check_stream_beat(int channel, int bytes);
+    int words;
+    if (channel > 15) return;
+    if (pkt_sop) stream_last[channel] = -1;
+    words = (bytes + 7) / 8;
+    for (int w = 0; w < words; w++) begin
+      logic [63:0] value;
+      longint index;
+      value = pkt_data[255 - 64 * w -: 64];
+      if (bytes % 8 != 0 && w == words - 1) value &= ~(64'hFFFF_FFFF_FFFF_FFFF >> (8 * (bytes % 8)));
+      index = -1;
+      if (data_index.exists(pkt_data[255 - 64 * w -: 64])) index = data_index[pkt_data[255 - 64 * w -: 64]];
+      else if (data_index.exists(value)) index = data_index[value];
+      if (index < 0) begin
+        // the padding byte of a one-byte closing beat
+        if (pkt_eop && pkt_error && pkt_empty == 5'd31) break;
+        fail($sformatf("channel %0d: word %016h of a beat with pkt_error %0d was never sent as a data word",
+                       channel, pkt_data[255 - 64 * w -: 64], pkt_error));
+        stream_last[channel] = -1;
+        continue;
+      end
+      if (stream_row[index] / far_mf == unread_metaframe)
+        fail($sformatf("channel %0d, pkt_error %0d: stream word %0d of row %0d delivered, metaframe %0d must not be destriped",
+                       channel, pkt_error, index, stream_row[index], unread_metaframe));
+      if (stream_last[channel] < 0) begin
+        if (pkt_sop && w == 0 && !stream_break_before(index))
+          fail($sformatf("channel %0d: packet starts with stream word %0d (slot %0d of %0d) inside a burst", channel,
+                         index, stream_slot[index], stream_lanes[index]));
+      end else if (index != stream_last[channel] + 1) begin
+        if (index <= stream_last[channel] || !stream_break_after(stream_last[channel]) || !stream_break_before(index))
+          fail($sformatf("channel %0d, pkt_error %0d: stream word %0d (slot %0d of %0d) follows word %0d (slot %0d of %0d) in a packet",
+                         channel, pkt_error, index, stream_slot[index], stream_lanes[index], stream_last[channel],
+                         stream_slot[stream_last[channel]], stream_lanes[stream_last[channel]]));
+      end
+      stream_last[channel] = index;
+    end
+    if (pkt_eop) begin
+      if (stream_last[channel] >= 0 && !stream_break_after(stream_last[channel]))
+        fail($sformatf("channel %0d, pkt_error %0d: packet ends on stream word %0d (slot %0d of %0d) inside a burst", channel,
+                       pkt_error, stream_last[channel], stream_slot[stream_last[channel]], stream_lanes[stream_last[channel]]));
+      stream_last[channel] = -1;
+    end
+  endfunction
+
+  // beats counted against the packets sent, for a buffer that drops beats: every beat delivered is the next or a
+  // later expected beat of its channel, whole and without pkt_error
+  bit beat_count_only = 1'b0;
+  int beat_cursor [16];
+  longint beats_skipped = 0;
+
+  function automatic bit beat_matches(int id, int beat, int bytes);
+    for (int b = 0; b < bytes; b++) begin
+      if (pkt_data[255 - 8 * b -: 8] != payload_byte(id, 32 * beat + b)) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void count_beat(int channel);
+    if (channel > 15) begin
+      fail($sformatf("beat on channel %0d", channel));
+      return;
+    end
+    while (expected_queue[channel].size() > 0) begin
+      int id;
+      int beats;
+      int beat;
+      int bytes;
+      bit last;
+      bit matched;
+      id = expected_queue[channel][0];
+      beats = (packets[id].length + 31) / 32;
+      beat = beat_cursor[channel];
+      last = beat == beats - 1;
+      bytes = last ? packets[id].length - 32 * beat : 32;
+      matched = pkt_sop == (beat == 0) && pkt_eop == last && !pkt_error && (!last || int'(pkt_empty) == 32 - bytes)
+                && beat_matches(id, beat, bytes);
+      if (!matched) beats_skipped++;
+      beat_cursor[channel]++;
+      if (beat_cursor[channel] == beats) begin
+        void'(expected_queue[channel].pop_front());
+        beat_cursor[channel] = 0;
+      end
+      if (matched) return;
+    end
+    fail($sformatf("beat on channel %0d (sop %0d eop %0d empty %0d error %0d) matches no expected beat", channel, pkt_sop,
+                   pkt_eop, pkt_empty, pkt_error));
+  endfunction
+
   function automatic void accept_beat();
     int channel;
     int bytes;
@@ -1007,6 +1169,11 @@ module ilkn_rx_tb;
     if (pkt_channel > 15 && !($realtime < risk_until)) fail($sformatf("beat on channel %0d, the far end uses 16", pkt_channel));
     if (!pkt_eop && pkt_empty != 0) fail($sformatf("pkt_empty %0d on a beat without EOP", pkt_empty));
     if (!pkt_eop && pkt_error) fail("pkt_error on a beat without EOP");
+    if (beat_count_only) begin
+      count_beat(channel);
+      return;
+    end
+    if (track_stream) check_stream_beat(channel, pkt_eop ? 32 - int'(pkt_empty) : 32);
     if (pkt_sop) begin
       if (assembly_open[channel]) fail($sformatf("SOP on channel %0d with a packet open", channel));
       assembly[channel].delete();
@@ -2793,6 +2960,211 @@ module ilkn_rx_tb;
     check_counters(1'b0);
   endtask
 
+  function automatic void expect_spoiled(int lane, longint headers_before, output logic [15:0] crc_added [8],
+                                         output logic [15:0] header_added [8]);
+    for (int k = 0; k < lane_total; k++) begin
+      crc_added[k] = 16'h0;
+      header_added[k] = 16'h0;
+    end
+    foreach (spoiled_metaframes[key]) if (key % 8 == lane) crc_added[lane]++;
+    header_added[lane] = 16'(spoiled_headers[lane] - headers_before);
+  endfunction
+
+  // lane 4 trips its BER monitor on invalid headers in one row in 40, and its sync word of one metaframe also
+  // comes with header 2'b00: the lane stays in the map until the agreed switch, and nothing is lost
+  task automatic run_sync_header_removal();
+    logic [31:0] previous [8];
+    logic [15:0] crc_added [8];
+    logic [15:0] header_added [8];
+    longint metaframe;
+    ber_setting = {11'h0, 5'd10, 16'd3};
+    bring_up(256, 20000.0);
+    start_traffic();
+    repeat (1000) @(negedge core_clk);
+    read_lane_errors();
+    previous = lane_errors;
+    spoiled_metaframes.delete();
+    metaframe = rows_made / far_mf + 1;
+    wait_row(metaframe * far_mf - 8);
+    data_header_lane = 4;
+    data_header_period = 40;
+    sync_lane = 4;
+    sync_metaframe = metaframe + 1;
+    sync_header = 2'b00;
+    sync_flip = 64'h0;
+    expect_removal(4, 40000.0);
+    data_header_lane = -1;
+    sync_lane = -1;
+    if (!spoiled_metaframes.exists(8 * (metaframe + 1) + 4)) fail("the far end never sent the spoiled sync word");
+    wait_row(rows_made + 2 * far_mf);
+    repeat (100) @(negedge core_clk);
+    expect_spoiled(4, 0, crc_added, header_added);
+    check_lane_errors(previous, crc_added, header_added, "invalid headers on lane 4, its sync word included");
+    drain(5000.0);
+    check_counters(1'b1);
+  endtask
+
+  // one invalid header or one flipped payload bit in one lane's sync word: the lane counts a CRC32 error, and
+  // the link, the lane and the traffic run on
+  task automatic sync_word_fault(int lane, logic [1:0] header, logic [63:0] flip, string what);
+    logic [31:0] previous [8];
+    logic [15:0] crc_added [8];
+    logic [15:0] header_added [8];
+    logic [31:0] value;
+    longint metaframe;
+    longint headers_before;
+    read_lane_errors();
+    previous = lane_errors;
+    spoiled_metaframes.delete();
+    headers_before = spoiled_headers[lane];
+    metaframe = rows_made / far_mf + 2;
+    sync_lane = lane;
+    sync_metaframe = metaframe;
+    sync_header = header;
+    sync_flip = flip;
+    wait_row((metaframe + 2) * far_mf + 4);
+    repeat (100) @(negedge core_clk);
+    sync_lane = -1;
+    expect_spoiled(lane, headers_before, crc_added, header_added);
+    if (crc_added[lane] != 1) fail("the far end did not send the spoiled sync word");
+    check_lane_errors(previous, crc_added, header_added, $sformatf("%s in the sync word of lane %0d", what, lane));
+    read_register(REG_LANE_FAIL, value);
+    if (value[15:0] != 0) fail($sformatf("%s in the sync word of lane %0d: LANE_FAIL %08h", what, lane, value));
+    read_register(REG_LANE_LOCK, value);
+    if (value[15:0] != 16'hFFFF) fail($sformatf("%s in the sync word of lane %0d: LANE_LOCK %08h", what, lane, value));
+    read_register(REG_LINK_STATUS, value);
+    if (value[9:0] != 10'h3FF) fail($sformatf("%s in the sync word of lane %0d: LINK_STATUS %08h", what, lane, value));
+    if (tx_lane_status !== 8'hFF) fail($sformatf("%s in the sync word of lane %0d: tx_lane_status %02h", what, lane, tx_lane_status));
+  endtask
+
+  task automatic run_sync_word_faults();
+    int lane;
+    bring_up(256, 20000.0);
+    start_traffic();
+    repeat (1000) @(negedge core_clk);
+    lane = rand_range(0, 7);
+    sync_word_fault(lane, 2'b00, 64'h0, "an invalid header");
+    sync_word_fault((lane + rand_range(1, 7)) % 8, 2'b10, 64'h1 << rand_range(0, 63), "a flipped payload bit");
+    drain(5000.0);
+    check_counters(1'b1);
+  endtask
+
+  // an extra 150 ps pulse on an active lane's rx_clk while the lane sends position MF-4: the lane is misframed
+  // ahead of the next sync row and loses block lock a few dozen blocks later. it alone fails hard and is removed,
+  // and the link stays up. packets with a word in that lane's slot from the pulse until the switch, and those whose
+  // control word after the switch checks a span that held such a word, may be cut, flagged or lost, as after a
+  // stopped clock; every other packet arrives whole
+  task automatic run_clock_glitch();
+    int lane;
+    logic [31:0] value;
+    bring_up(256, 20000.0);
+    start_traffic();
+    repeat (1000) @(negedge core_clk);
+    lane = rand_range(0, 7);
+    while (int'(lane_row(lane) % far_mf) != far_mf - 4) @(negedge rx_clk_raw[lane]);
+    mark_rows(lane_row(lane) - 8, 64'h7FFF_FFFF_FFFF_FFFF);
+    risk_open = 1'b1;
+    #(0.2);
+    rx_clk_glitch[lane] = 1'b1;
+    #(0.15);
+    rx_clk_glitch[lane] = 1'b0;
+    note($sformatf("extra rx_clk pulse on lane %0d at row %0d", lane, lane_row(lane)));
+    expect_removal(lane, 15000.0);
+    read_register(REG_LANE_FAIL, value);
+    if (value[7:0] != 8'(1 << lane)) fail($sformatf("LANE_FAIL %08h after a glitch on lane %0d", value, lane));
+    write_register(REG_LANE_FAIL, 32'h0000_FFFF);
+    repeat (1000) @(negedge core_clk);
+    drain(6000.0);
+    check_counters(1'b0);
+  endtask
+
+  // the far end states a mask in the diagnostic words of one metaframe and stripes under it from the next. a mask
+  // that restores a lane or drops more than one ends the alignment before the next metaframe's first data row,
+  // so the delivered stream has a gap of whole rows, and no word of the next metaframe is delivered, since the
+  // link cannot align again before its diagnostic words
+  task automatic change_mask(logic [7:0] mask, string what);
+    logic [31:0] status;
+    longint metaframe;
+    metaframe = rows_made / far_mf + 2;
+    unread_metaframe = metaframe + 1;
+    forced_mask_metaframe = metaframe;
+    forced_mask = mask;
+    note($sformatf("far end: mask %02h in the diagnostic words of metaframe %0d", mask, metaframe));
+    expect_realignment(metaframe + 1, what);
+    wait_link(20000.0);
+    clear_relink_risk();
+    forced_mask_metaframe = -1;
+    read_register(REG_LINK_STATUS, status);
+    if (status[7:0] != far_mask) fail($sformatf("%s: LINK_STATUS mask %02h, far end stripes over %02h", what, status[7:0], far_mask));
+    repeat (2000) @(negedge core_clk);
+    drain(5000.0);
+    check_counters(1'b0);
+  endtask
+
+  task automatic run_diag_restore();
+    int lane;
+    ber_setting = {11'h0, 5'd8, 16'd3};
+    track_stream = 1'b1;
+    bring_up(64, 20000.0);
+    start_traffic();
+    repeat (1000) @(negedge core_clk);
+    lane = rand_range(0, 7);
+    ber_lane = lane;
+    expect_removal(lane, 20000.0);
+    ber_lane = -1;
+    repeat (500) @(negedge core_clk);
+    change_mask(far_mask | 8'(1 << lane), $sformatf("mask restoring lane %0d", lane));
+  endtask
+
+  task automatic run_diag_drop_two();
+    int first;
+    int second;
+    track_stream = 1'b1;
+    bring_up(64, 20000.0);
+    start_traffic();
+    repeat (1000) @(negedge core_clk);
+    // lane 0 stays, so that a row destriped under the old map would deliver stream words ahead of an idle word
+    first = rand_range(1, 7);
+    second = 1 + (first - 1 + rand_range(1, 6)) % 7;
+    change_mask(far_mask & ~8'((1 << first) | (1 << second)), $sformatf("mask dropping lanes %0d and %0d", first, second));
+  endtask
+
+  // the far end ignores XOFF while pkt_ready is held at 0, with packets of 1 to 64 bytes: DROPPED counts every
+  // beat that never reaches the output
+  task automatic run_dropped_count();
+    logic [31:0] value;
+    longint beats_sent;
+    int quiet;
+    bring_up(64, 20000.0);
+    honor_xoff = 1'b0;
+    length_min = 1;
+    length_max = 64;
+    beat_count_only = 1'b1;
+    ready_mode = 1;
+    start_traffic();
+    repeat (3000) @(negedge core_clk);
+    new_packets = 1'b0;
+    repeat (500) @(negedge core_clk);
+    ready_mode = 0;
+    quiet = 0;
+    while (quiet < 200) begin
+      @(negedge core_clk);
+      quiet = pkt_valid === 1'b1 ? 0 : quiet + 1;
+    end
+    beats_sent = 0;
+    foreach (packets[id]) beats_sent += (packets[id].length + 31) / 32;
+    read_register(REG_DROPPED, value);
+    note($sformatf("%0d beats sent, %0d delivered, %0d skipped in the order of their channel, DROPPED %0d", beats_sent,
+                   beats_accepted, beats_skipped, value));
+    if (beats_sent == beats_accepted) fail("no beat was dropped");
+    if (longint'(value) != beats_sent - beats_accepted)
+      fail($sformatf("DROPPED %0d, %0d beats missing from the output", value, beats_sent - beats_accepted));
+    read_register(REG_CRC24_ERRORS, value);
+    if (value != 0) fail($sformatf("CRC24_ERRORS is %0d", value));
+    read_register(REG_LANE_FAIL, value);
+    if (value[15:0] != 0) fail($sformatf("LANE_FAIL %08h", value));
+  endtask
+
   initial begin
     real limit;
     real period;
@@ -2834,6 +3206,12 @@ module ilkn_rx_tb;
           "protocol_errors": run_protocol_errors();
           "clock_stop": run_clock_stop();
           "diag_map": run_diag_map();
+          "sync_header_removal": run_sync_header_removal();
+          "sync_word_faults": run_sync_word_faults();
+          "clock_glitch": run_clock_glitch();
+          "diag_restore": run_diag_restore();
+          "diag_drop_two": run_diag_drop_two();
+          "dropped_count": run_dropped_count();
           default: fail($sformatf("unknown test %s", test_name));
         endcase
         report();

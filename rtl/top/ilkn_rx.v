@@ -164,7 +164,8 @@ module ilkn_rx (
     wire [255:0] out_data;
     wire [15:0]  out_side;
     wire         out_ready;
-    wire         stat_dropped;
+    wire [1:0]   stat_dropped;
+    wire [2:0]   pack_dropped;
     wire         stat_packet;
 
     rx_clocking u_clocking (
@@ -603,7 +604,8 @@ module ilkn_rx (
         .pack_data1    (pack_data1),
         .pack_side0    (pack_side0),
         .pack_side1    (pack_side1),
-        .pack_busy     (pack_busy)
+        .pack_busy     (pack_busy),
+        .pack_dropped  (pack_dropped)
     );
 
     rx_buffer u_buffer (
@@ -691,6 +693,7 @@ module ilkn_rx (
         .stat_crc24_error      (stat_crc24_error),
         .stat_packet           (stat_packet),
         .stat_dropped          (stat_dropped),
+        .pack_dropped          (pack_dropped),
         .tx_local_xoff         (tx_local_xoff),
         .tx_peer_xoff          (tx_peer_xoff)
     );

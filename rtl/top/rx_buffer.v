@@ -14,7 +14,7 @@ module rx_buffer (
     output wire [15:0]  out_side,
     input  wire         out_ready,
     output reg  [15:0]  tx_local_xoff,
-    output reg          stat_dropped
+    output reg  [1:0]   stat_dropped
 );
 
     // cycle parity: lines are written on even cycles and read on odd cycles
@@ -58,9 +58,9 @@ module rx_buffer (
 
     always @(posedge clk) begin
         if (rst) begin
-            stat_dropped <= 1'b0;
+            stat_dropped <= 2'd0;
         end else begin
-            stat_dropped <= (pack_valid[0] & ~accept0) | (pack_valid[1] & ~accept1);
+            stat_dropped <= {1'b0, pack_valid[0] & ~accept0} + {1'b0, pack_valid[1] & ~accept1};
         end
     end
 

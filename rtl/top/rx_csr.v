@@ -46,7 +46,8 @@ module rx_csr (
     input  wire [127:0] lane_header_errors,
     input  wire         stat_crc24_error,
     input  wire         stat_packet,
-    input  wire         stat_dropped,
+    input  wire [1:0]   stat_dropped,
+    input  wire [2:0]   pack_dropped,
     input  wire [15:0]  tx_local_xoff,
     input  wire [15:0]  tx_peer_xoff
 );
@@ -215,11 +216,11 @@ module rx_csr (
             if (clear_now & clear_counters) begin
                 crc24_errors <= {31'd0, stat_crc24_error};
                 packets <= {31'd0, stat_packet};
-                dropped <= {31'd0, stat_dropped};
+                dropped <= {30'd0, stat_dropped} + {29'd0, pack_dropped};
             end else begin
                 crc24_errors <= crc24_errors + {31'd0, stat_crc24_error};
                 packets <= packets + {31'd0, stat_packet};
-                dropped <= dropped + {31'd0, stat_dropped};
+                dropped <= dropped + {30'd0, stat_dropped} + {29'd0, pack_dropped};
             end
             protocol_error <= (protocol_error & ~(clear_now & clear_protocol)) | stat_protocol_error;
             hard_fail <= (hard_fail & ~({8{clear_now}} & clear_hard_fail)) | stat_hard_fail;

@@ -40,6 +40,7 @@ module rx_deskew #(
     localparam [4:0]  STALL_THRESHOLD = STALL_VALUE[4:0];
 
     localparam [64:0] SYNC_WORD = {1'b1, 64'h78F6_78F6_78F6_78F6};
+    localparam [6:0]  STATE_WORD = {1'b1, 6'b001010};
 
     reg  [1:0]   state;
     reg  [39:0]  level;
@@ -50,6 +51,8 @@ module rx_deskew #(
     reg  [7:0]   pop_d1;
     reg  [7:0]   pop_d2;
     reg  [7:0]   sync_now;
+    reg  [7:0]   state_now;
+    reg  [7:0]   suspect;
     reg  [7:0]   known;
     reg  [7:0]   drained;
     reg  [87:0]  position;
@@ -90,6 +93,8 @@ module rx_deskew #(
     reg  [7:0]   pop_fail;
     reg          sync_check_t1;
     reg          sync_check_t2;
+    reg          state_check_t1;
+    reg          state_check_t2;
     reg  [7:0]   check_mask_t1;
     reg  [7:0]   check_mask_t2;
     reg  [15:0]  stall_window;
@@ -131,6 +136,7 @@ module rx_deskew #(
             wire        fresh_sync = sync_now[i] & pop_d2[i];
             wire        mismatch = fresh_sync & known[i] & (lane_position != {10'd0, rd_pop[i]});
             wire        others_full = |(full & ~(8'd1 << i));
+            wire        slipped = (state == STATE_ROWS) & state_check_t2 & suspect[i] & ~state_now[i];
             wire [11:0] difference = {1'b0, snapshot[11*i+10:11*i]} - {1'b0, reference_position};
             wire [10:0] difference_around = snapshot[11*i+10:11*i] + reference_complement;
             wire [11:0] lane_difference = difference_raw[12*i+11:12*i];
@@ -193,7 +199,7 @@ module rx_deskew #(
                 end else begin
                     stat_hard_fail[i] <= 1'b0;
                     if (active_mask[i] & ~fail_mask[i]) begin
-                        if (((state != STATE_WAIT) & (~lane_ok[i] | stalled[i])) |
+                        if (((state != STATE_WAIT) & (~lane_ok[i] | stalled[i] | slipped)) |
                             ((state == STATE_WAIT) & ~lane_ok[i] & (&lock_timer))) begin
                             fail_mask[i] <= 1'b1;
                             stat_hard_fail[i] <= 1'b1;
@@ -204,6 +210,7 @@ module rx_deskew #(
 
             always @(posedge clk) begin
                 sync_now[i] <= rd_data[65*i+64:65*i] == SYNC_WORD;
+                state_now[i] <= rd_data[65*i+64:65*i+58] == STATE_WORD;
             end
 
             always @(posedge clk) begin
@@ -253,7 +260,6 @@ module rx_deskew #(
     wire [10:0] next_plus = (next_position == cfg_mf_len) ? 11'd0 : next_position + 11'd1;
     wire [10:0] target_wrapped = (target_sum >= mf_length) ? target_sum[10:0] - mf_length[10:0] : target_sum[10:0];
     wire [10:0] before_wrapped = (before_sum >= mf_length) ? before_sum[10:0] - mf_length[10:0] : before_sum[10:0];
-    wire sync_bad = sync_check_t2 & |(check_mask_t2 & ~sync_now & ~fail_mask);
 
     assign target_next = target_stage[9] ? candidate : target;
     assign before_next = target_stage[9] ? candidate_before : target_before;
@@ -281,12 +287,23 @@ module rx_deskew #(
                     end
                 end
                 default: begin
-                    if (sync_bad | ~|participating) begin
+                    if (~|participating) begin
                         state <= STATE_SEARCH;
                         aligned <= 1'b0;
                     end
                 end
             endcase
+        end
+    end
+
+    // a wrong sync word makes its lane suspect, and the lane fails hard only if its word in the next row
+    // is no scrambler-state word either. a damaged sync word leaves the state word intact, while a lane
+    // that has slipped or lost its framing shows another word there
+    always @(posedge clk) begin
+        if (rst | (state != STATE_ROWS)) begin
+            suspect <= 8'd0;
+        end else if (sync_check_t2) begin
+            suspect <= check_mask_t2 & ~sync_now;
         end
     end
 
@@ -365,6 +382,8 @@ module rx_deskew #(
             row_valid <= 1'b0;
             sync_check_t1 <= 1'b0;
             sync_check_t2 <= 1'b0;
+            state_check_t1 <= 1'b0;
+            state_check_t2 <= 1'b0;
             stall_window <= 16'd0;
         end else begin
             rd_pop <= (row_go ? participating : single_pop) | drain;
@@ -376,6 +395,8 @@ module rx_deskew #(
             row_valid <= pop_row;
             sync_check_t1 <= pop_row & (pop_position == 11'd0);
             sync_check_t2 <= sync_check_t1;
+            state_check_t1 <= pop_row & (pop_position == 11'd1);
+            state_check_t2 <= state_check_t1;
             stall_window <= {stall_window[14:0], |stalled};
         end
     end

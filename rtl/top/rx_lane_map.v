@@ -195,6 +195,7 @@ module rx_lane_map (
     endgenerate
 
     wire       copies_differ = window_seen ? |(taken & differ(next_mask, diag_mask)) : |taken_differ;
+    wire       window_fault = |(good & ~allowed) | copies_differ;
     wire       window_ok = window_seen & ~window_bad & (next_mask == pop_active);
     wire       boundary = mapped & was_aligned & pop_first_data;
     wire       early_change = ~was_aligned & (window_bad | (next_mask != active_mask));
@@ -204,16 +205,20 @@ module rx_lane_map (
     always @(posedge clk) begin
         if (rst | ~cfg_link_enable | ~mapped | boundary) begin
             window_seen <= any_taken;
-            window_bad <= |(good & ~allowed) | copies_differ;
+            window_bad <= window_fault;
         end else begin
             window_seen <= window_seen | any_taken;
-            window_bad <= window_bad | |(good & ~allowed) | copies_differ;
+            window_bad <= window_bad | window_fault;
         end
     end
 
+    // a window that ends the alignment empties the next map on the edge that would load a good one,
+    // so rx_deskew pops no first data row under the old map and leaves the row pops instead
     always @(posedge clk) begin
         if (rst | ~cfg_link_enable | ~mapped) begin
             next_mask <= settled_mask;
+        end else if (window_fault | window_bad) begin
+            next_mask <= 8'd0;
         end else if ((boundary | ~window_seen) & any_taken) begin
             next_mask <= first_mask;
         end else if (boundary) begin

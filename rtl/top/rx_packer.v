@@ -18,7 +18,8 @@ module rx_packer (
     output reg  [255:0] pack_data1,
     output wire [15:0]  pack_side0,
     output wire [15:0]  pack_side1,
-    output wire         pack_busy
+    output wire         pack_busy,
+    output reg  [2:0]   pack_dropped
 );
 
     // stage 1: burst, channel and fill before every word
@@ -260,41 +261,34 @@ module rx_packer (
         close_take <= walk_take;
     end
 
-    // stage 3: closed beats to the two outputs in order
-    // the beat is closed by the next data word or by a control word, so a full beat waits
-    // until that word arrives and its EOP is known. a third beat in one group is held over
-    // to the next cycle. it closes either on the group's last word, or it is a one-byte EOP
-    // beat without data words, so its words in the partial register never meet those of the
-    // beat that follows it.
-    // channels above 15 are kept and delivered under their low four bits, so that every
-    // beat on the bus continues the packet state that it was packed with.
-    // the closed beats are ranked by one-hot masks of the first, second and last of them, and
-    // the held beat only steers the masked selects, so that it stays out of the ranking.
-    reg        held;
-    reg [15:0] held_side;
-    reg [2:0]  held_fill;
-    reg        held_next;
-    reg [15:0] held_side_next;
-    reg [2:0]  held_fill_next;
-    reg [1:0]  count;
-    reg [31:0] side;
-    reg [5:0]  reused;
-    reg [7:0]  beat;
-    reg [7:0]  slot;
-    reg [7:0]  closed;
+    // stage 3: closed beats to the two outputs in order, the rest queued
+    // each word can close two beats, so a group can close eight. every closed beat gets its
+    // own place in stream order, after the beats still queued: the first two places are the
+    // outputs and the next six are the queue, which passes two beats a cycle to the outputs.
+    // a beat placed beyond the queue is dropped whole, and its words go nowhere.
+    // the queue count is one-hot, so that a place is an and-or of the rank and the count.
+    // the sideband queue is kept here a cycle ahead of the data queue, so that both show the
+    // state that the group meets in stage 4.
+    reg [6:0]   queued;
+    reg [6:0]   queued_next;
+    reg [95:0]  queue_side;
+    reg [95:0]  queue_side_next;
+    reg [7:0]   closed;
     reg [127:0] closed_side;
-    reg [23:0] closed_fill;
-    reg [7:0]  first_hot;
-    reg [7:0]  second_hot;
-    reg [7:0]  last_hot;
-    reg        one;
-    reg        two;
-    reg        three;
-    reg [15:0] first_closed;
-    reg [15:0] second_closed;
-    reg [15:0] last_closed;
-    reg [2:0]  last_fill;
-    integer    c;
+    reg [7:0]   slot;
+    reg [63:0]  rank;
+    reg [8:0]   rank_walk;
+    reg [14:0]  total;
+    reg [127:0] place;
+    reg [15:0]  place_walk;
+    reg [31:0]  word_place;
+    reg [3:0]   word_open;
+    reg [127:0] placed_side;
+    reg         one;
+    reg [31:0]  side;
+    reg [1:0]   count;
+    integer     c;
+    integer     d;
 
     always @* begin
         for (k = 0; k < 4; k = k + 1) begin
@@ -302,87 +296,128 @@ module rx_packer (
             closed[2 * k + 1] = close_second[k];
             closed_side[32 * k +: 16] = close_first_side[16 * k +: 16];
             closed_side[32 * k + 16 +: 16] = {~close_second_begun[k], 1'b1, 5'd31, 4'h0, close_second_channel[4 * k +: 4], 1'b1};
-            closed_fill[6 * k +: 3] = close_fill[3 * k +: 3];
-            closed_fill[6 * k + 3 +: 3] = 3'd0;
             slot[2 * k +: 2] = close_fill[3 * k +: 2];
         end
+        one = |closed;
 
-        // ranks
-        one = 1'b0;
-        two = 1'b0;
-        three = 1'b0;
+        // rank of every closed beat among the group's, then its place after the queue
+        rank_walk = 9'h001;
         for (c = 0; c < 8; c = c + 1) begin
-            first_hot[c] = closed[c] & ~one;
-            second_hot[c] = closed[c] & one & ~two;
-            last_hot[c] = closed[c] & ~|(closed >> (c + 1));
-            three = three | (two & closed[c]);
-            two = two | (one & closed[c]);
-            one = one | closed[c];
-            if (c % 2 == 0) begin
-                beat[c +: 2] = (held ? one : two) ? 2'd2 : {1'b0, held | one};
+            rank[8 * c +: 8] = rank_walk[7:0];
+            if (closed[c]) begin
+                rank_walk = rank_walk << 1;
+            end
+        end
+        total = 15'h0000;
+        for (d = 0; d < 7; d = d + 1) begin
+            total = total | ({6'h00, rank_walk} << d) & {15{queued[d]}};
+        end
+        for (c = 0; c < 8; c = c + 1) begin
+            place_walk = 16'h0000;
+            for (d = 0; d < 7; d = d + 1) begin
+                place_walk = place_walk | ({8'h00, rank[8 * c +: 8]} << d) & {16{queued[d]}};
+            end
+            place[16 * c +: 16] = place_walk & {16{closed[c]}};
+        end
+
+        // a word belongs to the beat closed next after it, or to the open beat
+        for (k = 0; k < 4; k = k + 1) begin
+            word_open[k] = ~|(closed >> (2 * k + 1));
+            place_walk = 16'h0000;
+            for (d = 0; d < 7; d = d + 1) begin
+                place_walk = place_walk | ({8'h00, rank[8 * (2 * k + 1) +: 8]} << d) & {16{queued[d]}};
+            end
+            word_place[8 * k +: 8] = place_walk[7:0] & {8{~word_open[k]}};
+        end
+
+        for (d = 0; d < 8; d = d + 1) begin
+            placed_side[16 * d +: 16] = 16'h0000;
+            for (c = 0; c < 8; c = c + 1) begin
+                placed_side[16 * d +: 16] = placed_side[16 * d +: 16] | (closed_side[16 * c +: 16] & {16{place[16 * c + d]}});
             end
         end
 
-        first_closed = 16'h0000;
-        second_closed = 16'h0000;
-        last_closed = 16'h0000;
-        last_fill = 3'd0;
-        for (c = 0; c < 8; c = c + 1) begin
-            first_closed = first_closed | (closed_side[16 * c +: 16] & {16{first_hot[c]}});
-            second_closed = second_closed | (closed_side[16 * c +: 16] & {16{second_hot[c]}});
-            last_closed = last_closed | (closed_side[16 * c +: 16] & {16{last_hot[c]}});
-            last_fill = last_fill | (closed_fill[3 * c +: 3] & {3{last_hot[c]}});
+        // queued beats go first, and the queue moves on by two
+        count = total[0] ? 2'd0 : total[1] ? 2'd1 : 2'd2;
+        side[15:0] = queued[0] ? placed_side[15:0] : queue_side[15:0];
+        side[31:16] = (queued[0] | queued[1]) ? placed_side[31:16] : queue_side[31:16];
+        for (d = 0; d < 6; d = d + 1) begin
+            if (d < 4 && |(queued >> (d + 3))) begin
+                queue_side_next[16 * d +: 16] = queue_side[16 * (d + 2) +: 16];
+            end else begin
+                queue_side_next[16 * d +: 16] = placed_side[16 * (d + 2) +: 16];
+            end
         end
-
-        // two beats out, a third held over
-        count = (held ? one : two) ? 2'd2 : {1'b0, held | one};
-        side = held ? {first_closed, held_side} : {second_closed, first_closed};
-        reused = held ? {close_fill[2:0] & {3{one}}, held_fill} : {3'd0, close_fill[2:0] & {3{one}}};
-        held_next = held ? two : three;
-        held_side_next = held_next ? last_closed : held_side;
-        held_fill_next = held_next ? last_fill : held_fill;
+        queued_next = {|total[14:8], total[7:3], total[2] | total[1] | total[0]};
     end
 
     always @(posedge clk) begin
         if (rst) begin
-            held <= 1'b0;
+            queued <= 7'h01;
         end else begin
-            held <= held_next;
+            queued <= queued_next;
         end
     end
 
-    // a beat can be held only from a group in stage 3, so held_next needs no term of its own
+    // beats placed beyond the queue, counted in DROPPED
+    always @(posedge clk) begin
+        if (rst) begin
+            pack_dropped <= 3'd0;
+        end else begin
+            pack_dropped <= {total[12] | total[13] | total[14], total[10] | total[11] | total[14],
+                             total[9] | total[11] | total[13]};
+        end
+    end
+
+    always @(posedge clk) begin
+        queue_side <= queue_side_next;
+    end
+
     reg busy;
 
     always @(posedge clk) begin
         if (rst) begin
             busy <= 1'b0;
         end else begin
-            busy <= dec_valid | walk_valid | close_valid | held;
+            busy <= dec_valid | walk_valid | close_valid | ~queued_next[0];
         end
     end
 
-    always @(posedge clk) begin
-        held_side <= held_side_next;
-        held_fill <= held_fill_next;
-    end
-
     // word selects of stage 4, decoded here so that each register drives one 64-bit word
+    // the words held in the partial register belong to the first beat that the group closes
     reg [15:0] select0;
     reg [15:0] select1;
+    reg [95:0] select_queue;
     reg [15:0] select_partial;
     reg [3:0]  keep0;
     reg [3:0]  keep1;
+    reg [23:0] keep_queue;
+    reg [3:0]  use0;
+    reg [3:0]  use1;
+    reg [15:0] shift;
+    reg [2:0]  fill_first;
     integer    s;
 
     always @* begin
+        fill_first = close_fill[2:0] & {3{one}};
         for (s = 0; s < 4; s = s + 1) begin
-            keep0[s] = s < reused[2:0];
-            keep1[s] = s < reused[5:3];
+            keep0[s] = queued[0] & (s < fill_first);
+            keep1[s] = queued[1] & (s < fill_first);
+            use0[s] = ~queued[0];
+            use1[s] = ~queued[0] & ~queued[1];
+            for (d = 0; d < 6; d = d + 1) begin
+                keep_queue[4 * d + s] = (d < 5) && queued[d < 5 ? d + 2 : 0] && (s < fill_first);
+                if (d < 4) begin
+                    shift[4 * d + s] = |(queued >> (d + 3));
+                end
+            end
             for (k = 0; k < 4; k = k + 1) begin
-                select0[4 * s + k] = close_take[k] & (slot[2 * k +: 2] == s[1:0]) & (beat[2 * k +: 2] == 2'd0);
-                select1[4 * s + k] = close_take[k] & (slot[2 * k +: 2] == s[1:0]) & (beat[2 * k +: 2] == 2'd1);
-                select_partial[4 * s + k] = close_take[k] & (slot[2 * k +: 2] == s[1:0]) & (beat[2 * k +: 2] >= count);
+                select0[4 * s + k] = close_take[k] & (slot[2 * k +: 2] == s[1:0]) & word_place[8 * k];
+                select1[4 * s + k] = close_take[k] & (slot[2 * k +: 2] == s[1:0]) & word_place[8 * k + 1];
+                select_partial[4 * s + k] = close_take[k] & (slot[2 * k +: 2] == s[1:0]) & word_open[k];
+                for (d = 0; d < 6; d = d + 1) begin
+                    select_queue[16 * d + 4 * s + k] = close_take[k] & (slot[2 * k +: 2] == s[1:0]) & word_place[8 * k + d + 2];
+                end
             end
         end
     end
@@ -392,10 +427,15 @@ module rx_packer (
     reg [31:0]  route_side;
     reg [15:0]  route_select0;
     reg [15:0]  route_select1;
+    reg [95:0]  route_select_queue;
     reg [15:0]  route_partial;
     reg [3:0]   route_load;
     reg [3:0]   route_keep0;
     reg [3:0]   route_keep1;
+    reg [23:0]  route_keep_queue;
+    reg [3:0]   route_use0;
+    reg [3:0]   route_use1;
+    reg [15:0]  route_shift;
     reg [255:0] route_data;
 
     always @(posedge clk) begin
@@ -410,27 +450,40 @@ module rx_packer (
         route_side <= side;
         route_select0 <= select0;
         route_select1 <= select1;
+        route_select_queue <= select_queue;
         route_partial <= select_partial;
         for (s = 0; s < 4; s = s + 1) begin
             route_load[s] <= |select_partial[4 * s +: 4];
         end
         route_keep0 <= keep0;
         route_keep1 <= keep1;
+        route_keep_queue <= keep_queue;
+        route_use0 <= use0;
+        route_use1 <= use1;
+        route_shift <= shift;
         route_data <= close_data;
     end
 
     // stage 4: words into the beats, in stream order from word 0 at the top
-    reg [255:0] partial;
+    reg [255:0]  partial;
+    reg [1535:0] queue;
+    reg [1535:0] queue_next;
 
     always @* begin
         pack_data0 = 256'h0;
         pack_data1 = 256'h0;
         for (s = 0; s < 4; s = s + 1) begin
+            if (route_use0[s]) begin
+                pack_data0[255 - 64 * s -: 64] = queue[255 - 64 * s -: 64];
+            end
+            if (route_use1[s]) begin
+                pack_data1[255 - 64 * s -: 64] = queue[511 - 64 * s -: 64];
+            end
             if (route_keep0[s]) begin
-                pack_data0[255 - 64 * s -: 64] = partial[255 - 64 * s -: 64];
+                pack_data0[255 - 64 * s -: 64] = pack_data0[255 - 64 * s -: 64] | partial[255 - 64 * s -: 64];
             end
             if (route_keep1[s]) begin
-                pack_data1[255 - 64 * s -: 64] = partial[255 - 64 * s -: 64];
+                pack_data1[255 - 64 * s -: 64] = pack_data1[255 - 64 * s -: 64] | partial[255 - 64 * s -: 64];
             end
             for (k = 0; k < 4; k = k + 1) begin
                 if (route_select0[4 * s + k]) begin
@@ -441,6 +494,30 @@ module rx_packer (
                 end
             end
         end
+    end
+
+    // queue of beats, each entry an and-or of the entry two ahead and the group's words
+    always @* begin
+        queue_next = 1536'h0;
+        for (d = 0; d < 6; d = d + 1) begin
+            for (s = 0; s < 4; s = s + 1) begin
+                if (d < 4 && route_shift[d < 4 ? 4 * d + s : 0]) begin
+                    queue_next[256 * d + 255 - 64 * s -: 64] = queue[256 * (d < 4 ? d + 2 : 0) + 255 - 64 * s -: 64];
+                end
+                if (route_keep_queue[4 * d + s]) begin
+                    queue_next[256 * d + 255 - 64 * s -: 64] = queue_next[256 * d + 255 - 64 * s -: 64] | partial[255 - 64 * s -: 64];
+                end
+                for (k = 0; k < 4; k = k + 1) begin
+                    if (route_select_queue[16 * d + 4 * s + k]) begin
+                        queue_next[256 * d + 255 - 64 * s -: 64] = queue_next[256 * d + 255 - 64 * s -: 64] | route_data[64 * k +: 64];
+                    end
+                end
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        queue <= queue_next;
     end
 
     // the load of each partial word has its own register, so that no select gate drives it

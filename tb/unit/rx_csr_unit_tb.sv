@@ -23,7 +23,9 @@ module rx_csr_unit_tb;
     logic [2:0] stat_req_lane = 0;
     logic [7:0] lane_block_lock = 0, lane_frame_lock = 0, lane_ber_trip = 0, lane_clock_ok = 0;
     logic [127:0] lane_crc32_errors = 0, lane_header_errors = 0;
-    logic stat_crc24_error = 0, stat_packet = 0, stat_dropped = 0;
+    logic stat_crc24_error = 0, stat_packet = 0;
+    logic [1:0] stat_dropped = 0;
+    logic [2:0] pack_dropped = 0;
     logic [15:0] tx_local_xoff = 0, tx_peer_xoff = 0;
 
     rx_csr dut (.clk(core_clk), .*);
@@ -135,7 +137,7 @@ module rx_csr_unit_tb;
             @(negedge core_clk);
             stat_crc24_error = i < crc24;
             stat_packet = i < packet;
-            stat_dropped = i < dropped;
+            stat_dropped = 2'(i < dropped);
         end
         @(negedge core_clk);
         stat_crc24_error = 0;
@@ -288,6 +290,36 @@ module rx_csr_unit_tb;
         check_write(12'h004, 32'h0000_0003, 4'b0001);
         repeat (2) @(posedge cfg_clk);
         check_read(12'h080, 0);
+    endtask
+
+    // the buffer drops up to two beats a cycle and the packer up to six, and DROPPED counts beats
+    task automatic test_dropped_beats();
+        logic [1:0] drops [6] = '{2'd2, 2'd2, 2'd1, 2'd0, 2'd2, 2'd1};
+        logic [2:0] packer_drops [6] = '{3'd0, 3'd6, 3'd0, 3'd3, 3'd1, 3'd0};
+        check_write(12'h004, 32'h0000_0003, 4'b0001);
+        repeat (2) @(posedge cfg_clk);
+        check_read(12'h088, 0);
+        foreach (drops[i]) begin
+            @(negedge core_clk);
+            stat_dropped = drops[i];
+        end
+        @(negedge core_clk);
+        stat_dropped = 0;
+        repeat (2) @(posedge cfg_clk);
+        check_read(12'h088, 8);
+        foreach (drops[i]) begin
+            @(negedge core_clk);
+            stat_dropped = drops[i];
+            pack_dropped = packer_drops[i];
+        end
+        @(negedge core_clk);
+        stat_dropped = 0;
+        pack_dropped = 0;
+        repeat (2) @(posedge cfg_clk);
+        check_read(12'h088, 26);
+        check_write(12'h004, 32'h0000_0003, 4'b0001);
+        repeat (2) @(posedge cfg_clk);
+        check_read(12'h088, 0);
     endtask
 
     // sticky bits and their write-one-to-clear
@@ -444,6 +476,7 @@ module rx_csr_unit_tb;
         test_map();
         test_status();
         test_counters();
+        test_dropped_beats();
         test_sticky();
         test_handshakes();
         test_not_running();

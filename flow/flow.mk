@@ -13,8 +13,9 @@ LANE_SYNTH = build/ilkn_lane/orfs/results/asap7/ilkn_lane/base/1_synth.odb
 TOP_SYNTH = build/ilkn_rx/orfs/results/asap7/ilkn_rx/base/1_synth.odb
 TOP_NETLIST = build/ilkn_rx/orfs/results/asap7/ilkn_rx/base/1_2_yosys.v
 LANE_ABSTRACT = build/ilkn_lane/ilkn_lane.lef
+TOP_ABSTRACT = build/ilkn_rx/ilkn_rx.lef
 
-.PHONY: lane-synth lane-place lane-cts lane-grt lane-route lane-views top-cts top-grt top-route flow-route top-netlist top-synth top-place flow-place FORCE
+.PHONY: lane-synth lane-place lane-cts lane-grt lane-route lane-views top-cts top-grt top-route top-views flow-route top-netlist top-synth top-place flow-place FORCE
 
 # each stage depends on a stamp of its sources' contents, so a fresh checkout with an old
 # build/ reruns only the stages whose sources changed
@@ -28,7 +29,7 @@ build/ilkn_lane/pdn.inputs: INPUTS = flow/scripts/lane_pdn.tcl
 build/ilkn_lane/place.inputs: INPUTS = flow/scripts/lane_place.tcl flow/scripts/procs.tcl flow/scripts/report_timing.tcl constraints/ilkn_lane.func.sdc flow/ilkn_lane/config.mk
 build/ilkn_lane/cts.inputs: INPUTS = flow/scripts/lane_cts.tcl flow/scripts/procs.tcl flow/scripts/report_timing.tcl constraints/ilkn_lane.func.sdc flow/ilkn_lane/config.mk
 build/ilkn_lane/abstract.inputs: INPUTS = flow/scripts/lane_abstract.tcl
-build/ilkn_lane/grt.inputs: INPUTS = flow/scripts/lane_grt.tcl flow/scripts/load_corners.tcl flow/scripts/procs.tcl flow/scripts/report_timing.tcl constraints/ilkn_lane.func.sdc flow/ilkn_lane/config.mk
+build/ilkn_lane/grt.inputs: INPUTS = flow/scripts/lane_grt.tcl flow/scripts/lane_shift_hold.tcl flow/scripts/load_corners.tcl flow/scripts/procs.tcl flow/scripts/report_timing.tcl constraints/ilkn_lane.func.sdc constraints/ilkn_lane.shift.sdc flow/ilkn_lane/config.mk
 build/ilkn_lane/route.inputs: INPUTS = flow/scripts/lane_route.tcl flow/scripts/procs.tcl constraints/ilkn_lane.func.sdc flow/ilkn_lane/config.mk
 build/ilkn_lane/final.inputs: INPUTS = flow/scripts/lane_final.tcl flow/scripts/procs.tcl flow/scripts/report_timing.tcl constraints/ilkn_lane.func.sdc
 build/%/gds.inputs: INPUTS = flow/scripts/gds.sh
@@ -41,6 +42,7 @@ build/ilkn_rx/grt.inputs: INPUTS = flow/scripts/top_grt.tcl flow/scripts/load_co
 build/ilkn_rx/route.inputs: INPUTS = flow/scripts/top_route.tcl flow/scripts/procs.tcl constraints/ilkn_rx.func.sdc flow/ilkn_rx/config.mk
 build/ilkn_rx/extract.inputs: INPUTS = flow/scripts/top_extract.tcl
 build/ilkn_rx/eco.inputs: INPUTS = flow/scripts/top_eco.tcl flow/scripts/top_eco_cfg.tcl flow/scripts/load_corners.tcl flow/scripts/load.tcl flow/scripts/procs.tcl constraints/ilkn_rx.func.sdc constraints/ilkn_rx.shift.sdc
+build/ilkn_rx/views.inputs: INPUTS = flow/scripts/top_views.tcl flow/scripts/load.tcl constraints/ilkn_rx.func.sdc
 build/ilkn_rx/final.inputs: INPUTS = flow/scripts/top_final.tcl flow/scripts/procs.tcl flow/scripts/report_timing.tcl constraints/ilkn_rx.func.sdc
 build/%/picture.inputs: INPUTS = flow/scripts/picture.tcl
 
@@ -64,6 +66,7 @@ build/ilkn_lane/5_cts.odb: build/ilkn_lane/4_place.odb build/ilkn_lane/cts.input
 
 build/ilkn_lane/6_grt.odb: build/ilkn_lane/5_cts.odb build/ilkn_lane/grt.inputs
 	$(OPENROAD) -log build/ilkn_lane/6_grt.log flow/scripts/lane_grt.tcl
+	$(OPENROAD) -log build/ilkn_lane/6_grt_shift.log flow/scripts/lane_shift_hold.tcl
 
 build/ilkn_lane/6_route.odb: build/ilkn_lane/6_grt.odb build/ilkn_lane/route.inputs
 	$(OPENROAD) -log build/ilkn_lane/6_route.log flow/scripts/lane_route.tcl
@@ -168,6 +171,12 @@ build/ilkn_rx/6_final.gds: build/ilkn_rx/6_final.odb build/ilkn_lane/6_final.gds
 	    $(abspath build/ilkn_lane/6_final.gds) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
 	    $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x34.lef > build/ilkn_rx/6_gds.log 2>&1
 
+# the top's views, each corner in a session of its own as for the partition
+$(TOP_ABSTRACT): build/ilkn_rx/6_final.odb $(LANE_ABSTRACT) build/ilkn_rx/views.inputs
+	LIB_CORNER=SS $(OPENROAD) -log build/ilkn_rx/views.log flow/scripts/top_views.tcl
+	LIB_CORNER=TT $(OPENROAD) -log build/ilkn_rx/views_typical.log flow/scripts/top_views.tcl
+	LIB_CORNER=FF $(OPENROAD) -log build/ilkn_rx/views_fast.log flow/scripts/top_views.tcl
+
 runs/ilkn_rx_route.png: build/ilkn_rx/6_final.odb build/ilkn_rx/picture.inputs
 	PICTURE_ODB=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.25 $(PICTURE)
 
@@ -177,6 +186,7 @@ top-place: build/ilkn_rx/4_place.odb runs/ilkn_rx_place.png
 top-cts: build/ilkn_rx/5_cts.odb
 top-grt: build/ilkn_rx/6_grt.odb
 top-route: build/ilkn_rx/6_final.odb build/ilkn_rx/6_final.gds runs/ilkn_rx_route.png
+top-views: $(TOP_ABSTRACT)
 
 flow-place: lane-place top-place
-flow-route: lane-route lane-views top-route
+flow-route: lane-route lane-views top-route top-views

@@ -201,7 +201,7 @@ sign-off; only its SIGNOFF PASS counts as signed off. The Murphi models need Deb
 | `bash .ci/run` | the test command: installs what it uses and runs `make ci` |
 | `make ci` | model tests, the partition's white-box check, coverage, bench and mutants at both levels, the partition through placement, the top's netlist, early sign-off at both levels, placed-design, floorplan and scan shift checks with their failure demonstrations |
 | `make lane-route`, `make lane-views` | the partition to GDS, and its abstract LEF and Liberty views, a database per stage under `build/` |
-| `make top-place`, `make top-cts`, `make top-route` | the top through each stage |
+| `make top-place`, `make top-cts`, `make top-route`, `make top-views` | the top through each stage, and its abstract LEF and Liberty views (one session a corner) |
 | `make -j4 signoff` | every level to GDS, both sign-off runs and every own check; with `-j` the partition's sign-off and the RTL checks run beside the top's build (4 h 01 min from a clean checkout of 65d58d1, 25 min of it a held stage, runs/clean_build.rst) |
 | `make coverage`, `make scan-shift`, `make metrics` | line and branch coverage, the scan shift simulation, clock, Gray-skew and flat-timing checks |
 | `make model` | the Murphi models (outside CI) |

@@ -1787,11 +1787,10 @@ module ilkn_rx_tb;
     length_max = 256;
     repeat (1000) @(negedge core_clk);
 
-    // loss of lock: noise can reach a sync row before the lane is failed, and a failed sync row takes the link down
-    link_down_allowed = 1'b1;
+    // loss of lock: noise can reach a sync row before the lane is failed, which fails the lane alone
+    link_down_allowed = 1'b0;
     hard_fail_lane(1, 1);
     expect_removal(1, 30000.0);
-    link_down_allowed = 1'b0;
     check_lane_fail(16'h0002);
     repeat (1000) @(negedge core_clk);
 
@@ -1825,7 +1824,7 @@ module ilkn_rx_tb;
 
   logic [5:0] events_seen = 6'h0;
 
-  // the link goes down only on a realignment, a failed sync row or link_enable at 0
+  // the link goes down only on a realignment or link_enable at 0
   bit link_down_allowed = 1'b1;
   bit link_was_up = 1'b0;
   int link_drops = 0;

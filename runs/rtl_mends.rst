@@ -1,0 +1,81 @@
+Mends of lane faults, the packer and the drop count
+===================================================
+
+Six defects of the RTL on 09bb4ab were mended at their causes in 4985bdb (partition) and
+3b14a97 (top), and both levels were laid out again from a clean build folder. Each mend has a
+test of the project's benches that fails on 09bb4ab and passes after it.
+
+Causes and mends
+----------------
+
+A spoiled sync word in one lane ended the alignment of every lane, since rx_deskew checked that
+every active lane's word in a row at position 0 was the sync word. A lane whose word there is
+not the sync word is now suspect, and it fails hard alone if its word in the next row is not a
+scrambler-state word either. A bit or header error in the sync word leaves the state word
+intact, so only that metaframe's diagnostic CRC32 fails; a lane that has slipped or lost its
+framing shows another word in both rows and is removed before the first data row.
+
+The packer's third stage passed two beats a cycle and held one over, so a group of four words
+that closed more beats lost them, and a held beat's words were routed into the partial
+register together with the next beat's, because the beat index saturated at 2. A control word
+can close two beats (the burst before it and a one-byte EOP beat for a SOP on an open
+channel), so a group can close eight. Each closed beat now gets its own place in stream order
+after the beats still queued: the two outputs and a queue of six beats that drains two a cycle
+ahead of newer beats. A beat beyond the queue is dropped whole and counted in DROPPED.
+
+A lane reset cleared ``lane_diag_seq`` on the flush's first core edge, and rx_lane_map took the
+toggle for a renewed mask of 0 when the partition's gated lock flags reached it an edge later,
+as the top's long wires allow. The sequence bit is now cleared by a core reset only. The
+false-path reason on ``rx_rst_n`` in both functional SDCs now states why its assertion may fall
+on either side of an edge.
+
+rx_lane_map decided a bad diagnostic window at the pop of the first data row of the next
+metaframe, so rows of n+1 were destriped under the old map before the link went down. A window
+that restores a lane, drops more than one or has disagreeing good copies now empties the map
+given to rx_deskew for that row, on the edge that would load a good one, and rx_deskew leaves
+the row pops without popping it.
+
+``lane_frame_lock`` ended a metaframe only when the next position equalled the length, so a
+length written below the position ran on to the 11-bit wrap. It now ends the metaframe once
+the next position reaches or passes the length.
+
+rx_buffer flagged one bit for the two beats it can drop in a cycle. It now gives a count, which
+rx_csr adds to the packer's.
+
+Tests
+-----
+
+=======================================  ======================================================  ==========
+Test                                     On 09bb4ab                                              After
+=======================================  ======================================================  ==========
+top ``sync_header_removal``              tx_link_up fell at 6,044 ns, packets lost               pass
+top ``sync_word_faults``                 tx_link_up fell at 6,038 ns                             pass
+top ``clock_glitch``                     link down, lane 5 back in the map, LANE_FAIL 0          pass
+top ``diag_restore``                     a word of metaframe 32 delivered without pkt_error      pass
+top ``diag_drop_two``                    a word of metaframe 17 delivered                        pass
+top ``dropped_count``                    DROPPED 1,002 for 1,203 beats missing                   pass
+top ``hard_failure``, link held up       tx_link_up fell at 14,738 ns (seed 2)                   pass
+rx_packer unit, inputs A, B and C        14 failures: beats missing, OR of two packets' words    pass
+rx_csr unit, dropped beats               DROPPED 2 for 8                                         pass
+lane unit, four lane resets              3 failures: lane_diag_seq cleared at the reset          pass
+frame-lock unit, length written at 84    32 failures: no sync position in 512 words, lock kept   pass
+=======================================  ======================================================  ==========
+
+The top runs were made with seeds 1 to 4 on both RTL versions (``hard_failure`` with seeds 1
+to 6 after the mends), the lane bench at ``EB_DEPTH`` 30 and 16. ``hard_failure`` no longer lets
+the link go down while noise takes a lane's lock, which it allowed because a failed sync row
+realigned every lane. The six top runs are run by ``scripts/coverage.sh`` beside the sign-off
+configuration's twelve, which the sign-off bench limits to twelve. With them all 18 top runs
+and every unit bench pass, and coverage of the top is 99.9% of lines and 99.8% of branches: the
+packer's path that puts the partial register's words into a queued beat is not reached.
+
+What is not covered:
+
+- No test fills the packer's queue, so the drop beyond it and its count are checked only by the
+  CSR unit bench's driven count, and a check that no test drops a beat there.
+- A metaframe whose diagnostic words all fail CRC32 is still found only at the pop of the first
+  data row of the next one, so that row and at most one more are destriped under the old map.
+- A lane whose sync words are spoiled in several metaframes in a row stays in, as the lane's own
+  frame lock tolerates three missing sync words. A lane that slips by whole metaframes shows its
+  sync and scrambler-state words in place, and the rule does not catch it.
+- The packer's flip-flops grow from 1,521 to 3,236 (yosys generic count of the module alone).

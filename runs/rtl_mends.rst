@@ -42,6 +42,44 @@ the next position reaches or passes the length.
 rx_buffer flagged one bit for the two beats it can drop in a cycle. It now gives a count, which
 rx_csr adds to the packer's.
 
+Layout of the partition
+-----------------------
+
+The partition was built from an empty build folder on 3b14a97's RTL (synthesis 9,708 cells). Its
+first route met every function-mode check but failed sign-off's slack in shift mode alone,
+where scan_clk drives both trees and the crossings between rx_clk and core_clk become paths of
+one clock::
+
+    fail hold/shift/FF: -0.015596 ns, u_status.cfg_request/QN to u_status.u_request_sync.stage1/D; 15 of 6176 endpoints
+    fail removal/shift/FF: -0.009397 ns, core_reset/QN to u_write_reset.stage1/RESETN; 2 of 2 endpoints
+
+The flow repaired hold in function mode only. A session after global route
+(``lane_shift_hold.tcl``, f0a20cc) now reads the shift constraints at both corners and repairs
+hold with a 6 ps margin: 35 endpoints took 46 buffers, and the worst shift-mode hold on the new
+global routes read +6.9 ps. Routed and signed off again, the crossings read about 12 ps lower
+than that estimate:
+
+==========================  ===========================  ===========================
+Sign-off of the partition   First route (3b14a97)        With the shift stage (f0a20cc)
+==========================  ===========================  ===========================
+Setup, SS                   +10.3 ps                     +10.9 ps
+Hold, func, every corner    met                          met
+Hold, shift, FF             -15.6 ps, 15 endpoints       -6.2 ps, 5 endpoints
+Removal, shift, FF          -9.4 ps, 2 endpoints         met
+Cell area                   2,050.2 um2                  2,053.6 um2
+Verdict                     FAIL (slack)                 FAIL (slack), 26 checks passed
+==========================  ===========================  ===========================
+
+The remaining misses are the Gray read pointer's crossings into the write side's
+synchronizer (``u_eb_read.read_gray[1]`` into ``u_eb_write.u_read_sync.stage1[1]``), listed on
+the pending row ``ilkn_lane:slack``. A margin of 20 ps was tried and stopped at global route: it
+reached 543 endpoints, most of them scan hops that already pass, and would have rerouted the
+partition under the top's running stages. The top's stages from the clock tree to detailed
+routing read the partition's views of the first route; its ECO, final stage, views and sign-off
+read those of the second. The two differ only in the partition's internal paths and wiring
+(clock tree paths within 3 ps). A build from a clean checkout runs the top against the second
+views from the start.
+
 Tests
 -----
 

@@ -15,6 +15,14 @@ sdc = ["constraints/ilkn_rx.func.sdc"]
 name = "shift"
 sdc = ["constraints/ilkn_rx.shift.sdc"]
 
+# the regression runs of the top bench beyond the twelve that the bench check takes
+[[extra_bench]]
+top = "ilkn_rx_tb"
+files = ["tb/models/*.v", "tb/*.sv"]
+timescale = "1ps/1ps"
+plusargs = ["+test=sync_header_removal", "+test=sync_word_faults", "+test=clock_glitch", "+test=diag_restore",
+            "+test=diag_drop_two", "+test=dropped_count"]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]

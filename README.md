@@ -23,45 +23,47 @@ the picture drawn from its final database is the same).
 
 ## Status
 
-**Not signed off.** The top is routed on b691132's placement and clock tree by the flow of
-03709c8, whose global route repairs slew with a margin in three rounds: detailed routing ends clean
-after 16 iterations. Its ECO (4d53da2) judges the port registers' clock arrival as sign-off does
-and keeps swaps down to 1 ps of hold. The full sign-off run on it ends in SIGNOFF OPEN with
-27 checks passed: setup at every corner and clocks (port skew 43.5 ps at SS against 47.1)
-now pass with routing, drc and lvs. Open, each on its row in signoff/pending: slack by hold alone
-(-3.0 ps at FF over 4 endpoints, a scan hop with no cell to slow, and -4.5 ps in shift mode over
-6) and electrical (14 pins over the slew limit at SS, worst 345.7 ps). Both want a buffer after
-routing: a stage for it (flow/scripts/top_eco_route.tcl) was tried and is not in the flow, since
-the detailed router did not converge on the routed database (runs/top_route.rst). The project's
-flat timing across the levels meets setup on the fixed read path (+1.8 ps) and misses the chain
-input's bound into lane 0 by 16.2 ps, hold at FF by 3.0 ps, and shift hold (-83.5 ps at SS into
-the strip's status registers, and at the lockup latches); the top's core_clk tree misses its
-insertion and skew limits (607.1 ps, 100.4 ps).
-`make signoff` has been run once from a clean checkout (65d58d1, runs/clean_build.rst): it rebuilt
-both levels to GDS, the top's placement, clock stage and detailed route byte for byte as the
-working build's.
-The partition is signed off: its full sign-off run on 373d6df ended in SIGNOFF PASS (27 checks),
-and the build from a clean checkout gave SIGNOFF PASS again (26 checks; the lock check found no
-reference beside that checkout and was not applicable).
-Figures below name the commit and run that gave them. Figures that rest on the typical-only SRAM
-views are estimates.
+**Not signed off.** Six defects found by running the design are mended at their causes, each
+with a test that fails on 09bb4ab and passes after the mend (runs/rtl_mends.rst): one lane's
+spoiled sync word took the whole link down (4985bdb, 3b14a97), the packer lost or merged beats
+when a group of four words closed more than it passed on, a lane reset could read at the top as a
+renewed diagnostic mask, a bad diagnostic window acted only after a row of the next metaframe was
+destriped, a metaframe length written below a lane's position kept a false frame lock, and
+DROPPED counted cycles, not beats. Both levels are laid out again on that RTL from an empty build
+folder with the flow of f0a20cc, which adds a shift-mode hold stage to the partition and builds
+the top's abstract LEF and Liberty views.
 
-The RTL is frozen at 272d63e. From then on an RTL change needs a reason from a report, a review
-or a failing test, given in its commit.
+The partition is routed without a violation. Its full sign-off run on f0a20cc ends with 26
+checks passed and slack open in shift mode alone: hold at FF misses by 6.2 ps over five crossings
+of the Gray read pointer, on the pending row `ilkn_lane:slack` (the partition was signed off on
+373d6df's RTL). The top is placed (44% utilization, core_clk +32.2 ps), its clock stage meets
+setup (+20.1 ps) and its global route has no overflow (core_clk +7.7 ps; cfg_clk -154.9 ps in
+the two-corner session, which the ECO's session of the slow corner alone repairs, as on the
+earlier routes).
+Its detailed route is running; the ECO, the final stage and the top's full sign-off on the mended
+RTL have not yet run at this commit.
+
+Layout figures in the tables below that name no later commit are of 4d53da2's route, on the RTL
+before the mends, which is no longer built. Figures that rest on the typical-only SRAM views are
+estimates.
+
+The RTL was frozen at 272d63e. From then on an RTL change needs a reason from a report, a review
+or a failing test, given in its commit; the mends of 4985bdb and 3b14a97 each have a failing test.
 
 | Item | State |
 |---|---|
 | Specification, interface, integration notes, design review | written (doc/) |
 | Protocol models | both Murphi models pass, each seeded fault caught (`make model`) |
-| RTL | every unit at full size; frozen at 272d63e |
-| Bench | twelve runs pass (`signoff --only bench`, 23 of 23 items) |
-| Coverage | 100% of lines and branches at both levels by `scripts/coverage.sh` (55 lines of constant functions waived); signoff's own figures 98.2% and 99.4% lines |
-| Mutants | partition passes (28 of 30); top 29 of 30 |
-| Partition | routed without a violation, GDS, abstract LEF and one Liberty view per corner; SIGNOFF PASS, 27 checks (373d6df; 26 on deaac4a, runs/lane_route.rst) |
-| Top | routed on the placement of b691132 with the flow of 03709c8: global route without overflow and without a pin over a slew limit on its estimate (core_clk -26.0 ps); detailed route clean after 16 iterations; ECO of 4d53da2, 968 threshold-voltage swaps kept, in five sessions; on the extracted routes at SS core_clk +4.6 ps, cfg_clk +1.9 ps, hold +11.0 ps (runs/top_route.rst) |
-| Full sign-off of the top | run on the route above (4d53da2 with its pending rows): SIGNOFF OPEN, 27 checks passed, routing, drc, lvs, clocks (port skew 43.5 ps at SS against 47.1) and setup at every corner (+1.9 ps at SS) among them; slack (hold -3.0 ps at FF, -4.5 ps in shift mode) and electrical (14 slew pins at SS) open, each on its row in signoff/pending; figures recorded in runs/signoff.csv (runs/top_route.rst) |
+| RTL | every unit at full size; frozen at 272d63e, then mended for six defects with failing tests (4985bdb, 3b14a97, runs/rtl_mends.rst) |
+| Bench | twelve runs pass (`signoff --only bench`), and six regression runs of the mends pass in `scripts/coverage.sh` and as sign-off's extra bench (f0a20cc) |
+| Coverage | `scripts/coverage.sh` on 3b14a97: partition 100% of lines and branches, top 99.9% of lines and 99.8% of branches (the packer's partial words into a queued beat are not reached; 55 lines of constant functions waived) |
+| Mutants | CI on f0a20cc: partition 29 of 30 and 16 of 20 in control; top 29 of 30 and 16 of 20, with the twelve runs alone; with the regression runs as the extra bench (f0a20cc and later) top 29 of 30 and 17 of 20. Survivors without a test yet: the top's `u_buffer.even` reset value, `u_deskew.lock_timer`'s reset value bit 2, a lane's descrambler `out_valid` reset and `reset_sync`'s test_mode bypass; in the partition `u_status.cfg_held`'s handshake compare, `u_write_reset.stage1` stuck, the frame lock's clear condition, the configuration handshake's enable and `word_locked`'s `lock_found` term |
+| Partition | f0a20cc on 3b14a97's RTL: routed without a violation, GDS, abstract LEF and one Liberty view per corner; full sign-off with 26 checks passed, slack open (hold in shift mode at FF -6.2 ps, 5 endpoints, row `ilkn_lane:slack`; runs/rtl_mends.rst). SIGNOFF PASS on 373d6df's RTL (27 checks) |
+| Top | f0a20cc on 3b14a97's RTL: placed (66,112 cells, 44% utilization, core_clk +32.2 ps at SS), clock stage +20.1 ps, global route without overflow after three rounds of slew repair (8 pins over the slew limit on its estimate, worst 371.3 ps; core_clk +7.7 ps, hold +0.4 ps at FF); detailed route running. On the RTL before the mends: routed on the placement of b691132 with the flow of 03709c8: global route without overflow and without a pin over a slew limit on its estimate (core_clk -26.0 ps); detailed route clean after 16 iterations; ECO of 4d53da2, 968 threshold-voltage swaps kept, in five sessions; on the extracted routes at SS core_clk +4.6 ps, cfg_clk +1.9 ps, hold +11.0 ps (runs/top_route.rst) |
+| Full sign-off of the top | not yet run on the mended RTL; on the RTL before the mends, run on the route above (4d53da2 with its pending rows): SIGNOFF OPEN, 27 checks passed, routing, drc, lvs, clocks (port skew 43.5 ps at SS against 47.1) and setup at every corner (+1.9 ps at SS) among them; slack (hold -3.0 ps at FF, -4.5 ps in shift mode) and electrical (14 slew pins at SS) open, each on its row in signoff/pending; figures recorded in runs/signoff.csv (runs/top_route.rst) |
 | Build from a clean checkout | `make -j4 signoff` on 65d58d1: both levels rebuilt to GDS, the top's placement, clock stage and detailed route byte for byte as the working build's; partition SIGNOFF PASS (26 checks), top SIGNOFF OPEN on that commit's pending rows, own checks failing only on the listed misses; 4 h 01 min (runs/clean_build.rst) |
-| CI | `bash .ci/run` passed from a clean clone of b6ab925 with an empty HOME and an empty `build/`, 15 of 15 steps in 1,836 s of steps (on three cores beside a sign-off run; 1,445 s on d654527) |
+| Hand-off views | GDS, netlist, DEF, SDC by mode, abstract LEF and Liberty for SS, TT and FF of both levels (`make lane-views`, `make top-views`); one SPEF of each level, since the kit's extraction rules have one RC corner: a SPEF for each corner is not built |
+| CI | `bash .ci/run` passed from a clean clone of f0a20cc with an empty HOME and an empty `build/`, 15 of 15 steps in 3,181 s of steps (on three cores beside the top's detailed route and the partition's sign-off; 1,836 s on b6ab925) |
 
 ## Targets and results
 
@@ -88,6 +90,20 @@ or a failing test, given in its commit.
 
 Known weaknesses, each listed in signoff/pending or runs/:
 
+- The packer holds at most eight beats beyond those it has passed on (two outputs and a queue of
+  six). A beat beyond that is dropped whole and counted in DROPPED, which a stream that keeps
+  BurstShort reaches only through a run of failed control words. No test fills the queue.
+- A metaframe whose diagnostic words all fail CRC32 is found only at the pop of the next
+  metaframe's first data row, so that row and at most one more are destriped under the old map
+  before the alignment ends (specification, Removal of a lane).
+- A lane that slips by whole metaframes keeps its sync and scrambler-state words in place, and
+  the sync-row rule does not catch it.
+- The partition's shift-mode hold stage repairs with a 6 ps margin on global routes, and
+  sign-off's extraction reads the Gray pointer's crossings about 12 ps lower: five miss by up to
+  6.2 ps at FF. A margin of 20 ps reached 543 endpoints and has not been routed.
+- The top's stages from the clock tree to detailed routing on f0a20cc read the partition's views
+  of its first route, before the shift-mode hold stage; the ECO, the final stage, the views and
+  sign-off read the final ones (runs/rtl_mends.rst).
 - The partition's hold at FF passes sign-off by 0.9 ps, less than the few ps by which flat timing
   reads hold inside a partition worse than alone.
 - The top's global route is free of overflow only with a 21.6 um strip over the partitions. Its
@@ -136,7 +152,8 @@ Known weaknesses, each listed in signoff/pending or runs/:
   at the worst endpoint on 25a03a6's ECO).
 - A stage that buffers after routing (flow/scripts/top_eco_route.tcl: repeaters on the slew
   nets, a buffer after the fixed read path's AND5x1, delay buffers on the last hold endpoints,
-  every other cell held in place) is in the repository and not in the flow. On the routed
+  every other cell held in place) is in the repository and not in the flow or CI. It runs at
+  b6ab925, on the swapped database of 25a03a6's ECO. On the routed
   database the detailed router visits the whole die again (about 15 minutes for its first
   iteration on 10 threads, 28 to 30 GB), stopped at a scan-enable pin far from every buffer
   (DRT-1231) until the wires around that pin were taken up, and then did not converge: 153

@@ -42,6 +42,44 @@ the next position reaches or passes the length.
 rx_buffer flagged one bit for the two beats it can drop in a cycle. It now gives a count, which
 rx_csr adds to the packer's.
 
+Tests
+-----
+
+=======================================  ======================================================  ==========
+Test                                     On 09bb4ab                                              After
+=======================================  ======================================================  ==========
+top ``sync_header_removal``              tx_link_up fell at 6,044 ns, packets lost               pass
+top ``sync_word_faults``                 tx_link_up fell at 6,038 ns                             pass
+top ``clock_glitch``                     link down, lane 5 back in the map, LANE_FAIL 0          pass
+top ``diag_restore``                     a word of metaframe 32 delivered without pkt_error      pass
+top ``diag_drop_two``                    a word of metaframe 17 delivered                        pass
+top ``dropped_count``                    DROPPED 1,002 for 1,203 beats missing                   pass
+top ``hard_failure``, link held up       tx_link_up fell at 14,738 ns (seed 2)                   pass
+rx_packer unit, inputs A, B and C        14 failures: beats missing, OR of two packets' words    pass
+rx_csr unit, dropped beats               DROPPED 2 for 8                                         pass
+lane unit, four lane resets              3 failures: lane_diag_seq cleared at the reset          pass
+frame-lock unit, length written at 84    32 failures: no sync position in 512 words, lock kept   pass
+=======================================  ======================================================  ==========
+
+The top runs were made with seeds 1 to 4 on both RTL versions (``hard_failure`` with seeds 1
+to 6 after the mends), the lane bench at ``EB_DEPTH`` 30 and 16. ``hard_failure`` no longer lets
+the link go down while noise takes a lane's lock, which it allowed because a failed sync row
+realigned every lane. The six top runs are run by ``scripts/coverage.sh`` beside the sign-off
+configuration's twelve, which the sign-off bench limits to twelve. With them all 18 top runs
+and every unit bench pass, and coverage of the top is 99.9% of lines and 99.8% of branches: the
+packer's path that puts the partial register's words into a queued beat is not reached.
+
+What is not covered:
+
+- No test fills the packer's queue, so the drop beyond it and its count are checked only by the
+  CSR unit bench's driven count, and a check that no test drops a beat there.
+- A metaframe whose diagnostic words all fail CRC32 is still found only at the pop of the first
+  data row of the next one, so that row and at most one more are destriped under the old map.
+- A lane whose sync words are spoiled in several metaframes in a row stays in, as the lane's own
+  frame lock tolerates three missing sync words. A lane that slips by whole metaframes shows its
+  sync and scrambler-state words in place, and the rule does not catch it.
+- The packer's flip-flops grow from 1,521 to 3,236 (yosys generic count of the module alone).
+
 Layout of the partition
 -----------------------
 
@@ -80,40 +118,24 @@ read those of the second. The two differ only in the partition's internal paths 
 (clock tree paths within 3 ps). A build from a clean checkout runs the top against the second
 views from the start.
 
-Tests
------
+Layout of the top
+-----------------
 
-=======================================  ======================================================  ==========
-Test                                     On 09bb4ab                                              After
-=======================================  ======================================================  ==========
-top ``sync_header_removal``              tx_link_up fell at 6,044 ns, packets lost               pass
-top ``sync_word_faults``                 tx_link_up fell at 6,038 ns                             pass
-top ``clock_glitch``                     link down, lane 5 back in the map, LANE_FAIL 0          pass
-top ``diag_restore``                     a word of metaframe 32 delivered without pkt_error      pass
-top ``diag_drop_two``                    a word of metaframe 17 delivered                        pass
-top ``dropped_count``                    DROPPED 1,002 for 1,203 beats missing                   pass
-top ``hard_failure``, link held up       tx_link_up fell at 14,738 ns (seed 2)                   pass
-rx_packer unit, inputs A, B and C        14 failures: beats missing, OR of two packets' words    pass
-rx_csr unit, dropped beats               DROPPED 2 for 8                                         pass
-lane unit, four lane resets              3 failures: lane_diag_seq cleared at the reset          pass
-frame-lock unit, length written at 84    32 failures: no sync position in 512 words, lock kept   pass
-=======================================  ======================================================  ==========
+The top was built from the same empty folder with the flow of f0a20cc, on 3b14a97's RTL. The
+packer's queue brings the top to 66,112 placed cells, against 55,608 on b691132's placement, and
+44% utilization. At SS on placement parasitics:
 
-The top runs were made with seeds 1 to 4 on both RTL versions (``hard_failure`` with seeds 1
-to 6 after the mends), the lane bench at ``EB_DEPTH`` 30 and 16. ``hard_failure`` no longer lets
-the link go down while noise takes a lane's lock, which it allowed because a failed sync row
-realigned every lane. The six top runs are run by ``scripts/coverage.sh`` beside the sign-off
-configuration's twelve, which the sign-off bench limits to twelve. With them all 18 top runs
-and every unit bench pass, and coverage of the top is 99.9% of lines and 99.8% of branches: the
-packer's path that puts the partial register's words into a queued beat is not reached.
+==============  ============  ============  ==========  ============
+Stage           core_clk      cfg_clk       Hold        Area
+==============  ============  ============  ==========  ============
+Placement       +32.2 ps      +49.3 ps      +40.2 ps    50,906 um2
+Clock tree      +20.1 ps      +53.7 ps      +10.0 ps    51,514 um2
+Global route    +7.7 ps       -154.9 ps     -118.3 ps   51,833 um2
+==============  ============  ============  ==========  ============
 
-What is not covered:
-
-- No test fills the packer's queue, so the drop beyond it and its count are checked only by the
-  CSR unit bench's driven count, and a check that no test drops a beat there.
-- A metaframe whose diagnostic words all fail CRC32 is still found only at the pop of the first
-  data row of the next one, so that row and at most one more are destriped under the old map.
-- A lane whose sync words are spoiled in several metaframes in a row stays in, as the lane's own
-  frame lock tolerates three missing sync words. A lane that slips by whole metaframes shows its
-  sync and scrambler-state words in place, and the rule does not catch it.
-- The packer's flip-flops grow from 1,521 to 3,236 (yosys generic count of the module alone).
+Global route ends without overflow. Its three rounds of slew repair found 609, 78 and 17 slew
+violations and left 8 pins over the limit on its estimate (worst 371.3 ps at an AND-OR input of
+the steering), where b691132's placement left none; 2,505 hold buffers went in. cfg_clk's setup
+and hold read as on the earlier routes in this two-corner session, whose capture latency takes
+the other corner's delays up to the divider; the ECO's sessions of one corner judge those paths.
+The fixed read path into ``u_deskew.sync_now[0]`` reads +6.4 ps.

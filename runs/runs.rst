@@ -102,6 +102,12 @@ ilkn_rx    03709c8     Detailed route                                           
 ilkn_rx    03709c8     Routed, ECO      -0.7 ps     -1 ps         +19.0 ps    0         0       50,641 um2   top_route.rst
 ilkn_rx    25a03a6     Routed, ECO      -0.7 ps     -1 ps         +20.4 ps    0         0       50,641 um2   top_route.rst (port skew by sign-off's mean)
 ilkn_rx    4d53da2     Routed, ECO      +4.6 ps     0 ps          +11.0 ps    0         0       50,641 um2   top_route.rst (hold check at 1 ps)
+ilkn_lane  3b14a97     Placement        +35.5 ps    0             +40.6 ps                      1,879 um2    rtl_mends.rst
+ilkn_lane  3b14a97     Routed           +11.4 ps    0             +18.6 ps    0         0       2,079 um2    rtl_mends.rst (first route)
+ilkn_lane  f0a20cc     Routed           +12.1 ps    0             +18.6 ps    0         0       2,082 um2    rtl_mends.rst (shift stage)
+ilkn_rx    3b14a97     Placement        +32.2 ps    0             +40.2 ps                      50,906 um2   rtl_mends.rst
+ilkn_rx    3b14a97     Clock tree       +20.1 ps    0             +10.0 ps                      51,514 um2   rtl_mends.rst
+ilkn_rx    f0a20cc     Global route     -154.9 ps   -1,388 ps     -118.3 ps   0                 51,833 um2   rtl_mends.rst
 =========  ==========  ===============  ==========  ============  ==========  ========  ======  ===========  ==========================
 
 The partition was placed once more on commit 15cad28 in a clean checkout, with the lanes' read

@@ -15,8 +15,8 @@ placed eight times, and the top `ilkn_rx` with ten SRAM macros.
 
 ![ilkn_lane routed](runs/ilkn_lane_route.png)
 
-The routed partition (left, 33.8 x 108 um) and the routed top of b691132's placement, routed by
-the flow of 03709c8 (below; the ECO of 4d53da2 swaps threshold voltages and changes no wire, and
+The routed partition of f0a20cc on the mended RTL (left, 32.8 x 108 um) and the routed top of
+b691132's placement on the RTL before the mends, routed by the flow of 03709c8 (below; the ECO of 4d53da2 swaps threshold voltages and changes no wire, and
 the picture drawn from its final database is the same).
 
 ![ilkn_rx routed](runs/ilkn_rx_route.png)

@@ -33,8 +33,8 @@ DROPPED counted cycles, not beats. Both levels are laid out again on that RTL fr
 folder with the flow of f0a20cc, which adds a shift-mode hold stage to the partition and builds
 the top's abstract LEF and Liberty views.
 
-The partition is routed without a violation. Its full sign-off run on f0a20cc ends with 26
-checks passed and slack open in shift mode alone: hold at FF misses by 6.2 ps over five crossings
+The partition is routed without a violation. Its full sign-off run on f0a20cc (recorded) ends in
+SIGNOFF OPEN with 25 checks passed and slack open in shift mode alone: hold at FF misses by 6.2 ps over five crossings
 of the Gray read pointer, on the pending row `ilkn_lane:slack` (the partition was signed off on
 373d6df's RTL). The top is placed (44% utilization, core_clk +32.2 ps), its clock stage meets
 setup (+20.1 ps) and its global route has no overflow (core_clk +7.7 ps; cfg_clk -154.9 ps in
@@ -58,7 +58,7 @@ or a failing test, given in its commit; the mends of 4985bdb and 3b14a97 each ha
 | Bench | twelve runs pass (`signoff --only bench`), and six regression runs of the mends pass in `scripts/coverage.sh` and as sign-off's extra bench (f0a20cc) |
 | Coverage | `scripts/coverage.sh` on 3b14a97: partition 100% of lines and branches, top 99.9% of lines and 99.8% of branches (the packer's partial words into a queued beat are not reached; 55 lines of constant functions waived) |
 | Mutants | CI on f0a20cc: partition 29 of 30 and 16 of 20 in control; top 29 of 30 and 16 of 20, with the twelve runs alone; with the regression runs as the extra bench (f0a20cc and later) top 29 of 30 and 17 of 20. Survivors without a test yet: the top's `u_buffer.even` reset value, `u_deskew.lock_timer`'s reset value bit 2, a lane's descrambler `out_valid` reset and `reset_sync`'s test_mode bypass; in the partition `u_status.cfg_held`'s handshake compare, `u_write_reset.stage1` stuck, the frame lock's clear condition, the configuration handshake's enable and `word_locked`'s `lock_found` term |
-| Partition | f0a20cc on 3b14a97's RTL: routed without a violation, GDS, abstract LEF and one Liberty view per corner; full sign-off with 26 checks passed, slack open (hold in shift mode at FF -6.2 ps, 5 endpoints, row `ilkn_lane:slack`; runs/rtl_mends.rst). SIGNOFF PASS on 373d6df's RTL (27 checks) |
+| Partition | f0a20cc on 3b14a97's RTL: routed without a violation, GDS, abstract LEF and one Liberty view per corner; full sign-off SIGNOFF OPEN, 25 checks passed, slack open (hold in shift mode at FF -6.2 ps, 5 endpoints, row `ilkn_lane:slack`; runs/rtl_mends.rst). SIGNOFF PASS on 373d6df's RTL (27 checks) |
 | Top | f0a20cc on 3b14a97's RTL: placed (66,112 cells, 44% utilization, core_clk +32.2 ps at SS), clock stage +20.1 ps, global route without overflow after three rounds of slew repair (8 pins over the slew limit on its estimate, worst 371.3 ps; core_clk +7.7 ps, hold +0.4 ps at FF); detailed route running. On the RTL before the mends: routed on the placement of b691132 with the flow of 03709c8: global route without overflow and without a pin over a slew limit on its estimate (core_clk -26.0 ps); detailed route clean after 16 iterations; ECO of 4d53da2, 968 threshold-voltage swaps kept, in five sessions; on the extracted routes at SS core_clk +4.6 ps, cfg_clk +1.9 ps, hold +11.0 ps (runs/top_route.rst) |
 | Full sign-off of the top | not yet run on the mended RTL; on the RTL before the mends, run on the route above (4d53da2 with its pending rows): SIGNOFF OPEN, 27 checks passed, routing, drc, lvs, clocks (port skew 43.5 ps at SS against 47.1) and setup at every corner (+1.9 ps at SS) among them; slack (hold -3.0 ps at FF, -4.5 ps in shift mode) and electrical (14 slew pins at SS) open, each on its row in signoff/pending; figures recorded in runs/signoff.csv (runs/top_route.rst) |
 | Build from a clean checkout | `make -j4 signoff` on 65d58d1: both levels rebuilt to GDS, the top's placement, clock stage and detailed route byte for byte as the working build's; partition SIGNOFF PASS (26 checks), top SIGNOFF OPEN on that commit's pending rows, own checks failing only on the listed misses; 4 h 01 min (runs/clean_build.rst) |
@@ -72,8 +72,8 @@ or a failing test, given in its commit; the mends of 4985bdb and 3b14a97 each ha
 | Payload of the sustained workload | at least 185 Gb/s | 188.07 Gb/s (0.691 beats a cycle) | bench `workload` |
 | Lane removal under traffic, 256-word metaframes | nothing lost or reordered at 7/8 rate | nothing lost, 164.95 Gb/s on 7 lanes | bench `lane_removal` |
 | Short packets at line rate | nothing lost | nothing lost, 0.952 beats a cycle | bench `short_packets` |
-| Setup slack at SS, 5% OCV, locked uncertainty | 0 at sign-off | partition routed: met, +10.0 ps (signoff slack on deaac4a; own report core_clk +11.1 ps, rx_clk +326.4 ps); top routed: met (signoff slack on 4d53da2, +1.9 ps at SS into the CSR's read data in cfg_clk; own report core_clk +4.6 ps, cfg_clk +1.9 ps) | runs/lane_route.rst, runs/top_route.rst |
-| Hold slack, uncertainty 8 ps | 0 at every corner | partition: met at every corner, +0.9 ps at FF; top: missed at FF by 3.0 ps (4 endpoints) and in shift mode by 4.5 ps (6 endpoints) | signoff slack (deaac4a, 4d53da2) |
+| Setup slack at SS, 5% OCV, locked uncertainty | 0 at sign-off | partition routed: met, +10.9 ps on f0a20cc (+10.0 ps on deaac4a; own report core_clk +11.1 ps, rx_clk +326.4 ps); top routed: met (signoff slack on 4d53da2, +1.9 ps at SS into the CSR's read data in cfg_clk; own report core_clk +4.6 ps, cfg_clk +1.9 ps) | runs/lane_route.rst, runs/top_route.rst |
+| Hold slack, uncertainty 8 ps | 0 at every corner | partition on f0a20cc: met in function mode, missed in shift mode at FF by 6.2 ps (5 endpoints; +0.9 ps at FF on deaac4a); top: missed at FF by 3.0 ps (4 endpoints) and in shift mode by 4.5 ps (6 endpoints) | signoff slack (deaac4a, 4d53da2) |
 | Fixed read path, lane 0 to the steering register | one core_clk cycle | routed b691132 with the flow of 03709c8, ECO of 4d53da2: met in the top's sign-off (setup at SS passes) and +1.8 ps flat across the levels at `u_deskew.sync_now[0]`, with the slower buffer above its register's clock leaf kept (-0.7 ps and -9.5 ps flat when the ECO's hold check gave it back) | signoff slack, check-flat-timing |
 | Gray bus datapath delay / bit-to-bit skew | 500 ps / 100 ps | max delay in the SDC, signoff constrained passes; skew 8.8, 15.6, 7.0 and 18.8 ps on the four buses (routed partition, 93d68de) | check-gray-skew-lane |
 | Clock skew per domain and level | 80 ps | partition routed: rx_clk 41.8 ps, core_clk 33.6 ps; top routed: core_clk 100.4 ps, cfg_clk 8.1 ps, cfg_clk to core_clk 100.4 ps, through the hierarchy 100.4 ps against 100 (ECO of 4d53da2) | make metrics |

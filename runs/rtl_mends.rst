@@ -139,3 +139,22 @@ the steering), where b691132's placement left none; 2,505 hold buffers went in. 
 and hold read as on the earlier routes in this two-corner session, whose capture latency takes
 the other corner's delays up to the divider; the ECO's sessions of one corner judge those paths.
 The fixed read path into ``u_deskew.sync_now[0]`` reads +6.4 ps.
+
+Detailed routing (12 threads, cap of 20 iterations) started at 22:58 UTC. Violations after each
+iteration, from the router's per-iteration reports::
+
+    iteration   0       1       2      3      4      5      6      7      8      9
+    violations  47,490  16,964  16,660  5,403  3,840  3,074  2,647  2,416  2,216  2,095
+    ended       23:45   00:02   00:19   00:35  00:49  01:01  01:11  01:20  01:33  01:49
+
+On 03709c8's route of b691132's placement the same iterations went from 38,592 to 1,754 and the
+route was clean after 16. Here, of the 2,095 after iteration 9, 2,085 lie in one window of
+40 x 40 um at x 320 to 360 um and y 100 to 140 um, where the eight read buses reach the
+steering's selection in the strip between the SRAM banks (1,351 AO22x1 and 357 OR4x1 cells placed
+there), mostly shorts and end-of-line spacing on M2 to M4. Each iteration there takes 10 to 16
+minutes at about two threads' worth of work, so the cap of 20 iterations is reached about 03:30
+UTC, after the end of this record. The ECO, the final stage, the top's views and its sign-off on
+the mended RTL wait for that route. The selection that crowds this window is the one the
+README's weaknesses name; taking it apart along the strip is an RTL change that has not been
+made.
+

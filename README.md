@@ -40,8 +40,11 @@ of the Gray read pointer, on the pending row `ilkn_lane:slack` (the partition wa
 setup (+20.1 ps) and its global route has no overflow (core_clk +7.7 ps; cfg_clk -154.9 ps in
 the two-corner session, which the ECO's session of the slow corner alone repairs, as on the
 earlier routes).
-Its detailed route is running; the ECO, the final stage and the top's full sign-off on the mended
-RTL have not yet run at this commit.
+Its detailed route had not converged when this record was written: 2,095 violations after 9
+of at most 20 iterations (2,085 of them in one 40 x 40 um window where the read buses reach the
+steering's selection in the strip), against 1,754 at that point on the earlier route that ended
+clean after 16. The ECO, the final stage, the top's views and the top's full sign-off on the
+mended RTL have not run (runs/rtl_mends.rst).
 
 Layout figures in the tables below that name no later commit are of 4d53da2's route, on the RTL
 before the mends, which is no longer built. Figures that rest on the typical-only SRAM views are
@@ -59,11 +62,11 @@ or a failing test, given in its commit; the mends of 4985bdb and 3b14a97 each ha
 | Coverage | `scripts/coverage.sh` on 3b14a97: partition 100% of lines and branches, top 99.9% of lines and 99.8% of branches (the packer's partial words into a queued beat are not reached; 55 lines of constant functions waived) |
 | Mutants | CI on f0a20cc: partition 29 of 30 and 16 of 20 in control; top 29 of 30 and 16 of 20, with the twelve runs alone; with the regression runs as the extra bench (f0a20cc and later) top 29 of 30 and 17 of 20. Survivors without a test yet: the top's `u_buffer.even` reset value, `u_deskew.lock_timer`'s reset value bit 2, a lane's descrambler `out_valid` reset and `reset_sync`'s test_mode bypass; in the partition `u_status.cfg_held`'s handshake compare, `u_write_reset.stage1` stuck, the frame lock's clear condition, the configuration handshake's enable and `word_locked`'s `lock_found` term |
 | Partition | f0a20cc on 3b14a97's RTL: routed without a violation, GDS, abstract LEF and one Liberty view per corner; full sign-off SIGNOFF OPEN, 25 checks passed, slack open (hold in shift mode at FF -6.2 ps, 5 endpoints, row `ilkn_lane:slack`; runs/rtl_mends.rst). SIGNOFF PASS on 373d6df's RTL (27 checks) |
-| Top | f0a20cc on 3b14a97's RTL: placed (66,112 cells, 44% utilization, core_clk +32.2 ps at SS), clock stage +20.1 ps, global route without overflow after three rounds of slew repair (8 pins over the slew limit on its estimate, worst 371.3 ps; core_clk +7.7 ps, hold +0.4 ps at FF); detailed route running. On the RTL before the mends: routed on the placement of b691132 with the flow of 03709c8: global route without overflow and without a pin over a slew limit on its estimate (core_clk -26.0 ps); detailed route clean after 16 iterations; ECO of 4d53da2, 968 threshold-voltage swaps kept, in five sessions; on the extracted routes at SS core_clk +4.6 ps, cfg_clk +1.9 ps, hold +11.0 ps (runs/top_route.rst) |
+| Top | f0a20cc on 3b14a97's RTL: placed (66,112 cells, 44% utilization, core_clk +32.2 ps at SS), clock stage +20.1 ps, global route without overflow after three rounds of slew repair (8 pins over the slew limit on its estimate, worst 371.3 ps; core_clk +7.7 ps, hold +0.4 ps at FF); detailed route not converged, 2,095 violations after 9 iterations, nearly all at the strip's read-bus crossing (runs/rtl_mends.rst). On the RTL before the mends: routed on the placement of b691132 with the flow of 03709c8: global route without overflow and without a pin over a slew limit on its estimate (core_clk -26.0 ps); detailed route clean after 16 iterations; ECO of 4d53da2, 968 threshold-voltage swaps kept, in five sessions; on the extracted routes at SS core_clk +4.6 ps, cfg_clk +1.9 ps, hold +11.0 ps (runs/top_route.rst) |
 | Full sign-off of the top | not yet run on the mended RTL; on the RTL before the mends, run on the route above (4d53da2 with its pending rows): SIGNOFF OPEN, 27 checks passed, routing, drc, lvs, clocks (port skew 43.5 ps at SS against 47.1) and setup at every corner (+1.9 ps at SS) among them; slack (hold -3.0 ps at FF, -4.5 ps in shift mode) and electrical (14 slew pins at SS) open, each on its row in signoff/pending; figures recorded in runs/signoff.csv (runs/top_route.rst) |
 | Build from a clean checkout | `make -j4 signoff` on 65d58d1: both levels rebuilt to GDS, the top's placement, clock stage and detailed route byte for byte as the working build's; partition SIGNOFF PASS (26 checks), top SIGNOFF OPEN on that commit's pending rows, own checks failing only on the listed misses; 4 h 01 min (runs/clean_build.rst) |
 | Hand-off views | GDS, netlist, DEF, SDC by mode, abstract LEF and Liberty for SS, TT and FF of both levels (`make lane-views`, `make top-views`); one SPEF of each level, since the kit's extraction rules have one RC corner: a SPEF for each corner is not built |
-| CI | `bash .ci/run` passed from a clean clone of f0a20cc with an empty HOME and an empty `build/`, 15 of 15 steps in 3,181 s of steps (on three cores beside the top's detailed route and the partition's sign-off; 1,836 s on b6ab925) |
+| CI | `bash .ci/run` passed from a clean clone of 055c8a9 with an empty HOME and an empty `build/`, 15 of 15 steps in 2,727 s of steps (on three cores beside the top's detailed route; 3,181 s on f0a20cc beside more runs) |
 
 ## Targets and results
 
@@ -118,6 +121,10 @@ Known weaknesses, each listed in signoff/pending or runs/:
   (03709c8), 14 pins stay over it once routed (worst 345.7 ps). Taking the selection apart along the strip is an
   RTL change that these reports call for and that has not been made. A rerouting stage for the
   last violation, tried outside the flow, made new ones and stopped in DRT-1231.
+- On the mended RTL (66,112 placed cells against 55,608) the top's detailed route converges more
+  slowly at the strip's read-bus crossing than on b691132's placement: 2,095 violations after 9
+  iterations, 2,085 of them in one 40 x 40 um window, each iteration 10 to 16 minutes on about
+  two threads' worth of work (runs/rtl_mends.rst).
 - The steering's selection packs to the legalizer's limit where global placement puts it, and the
   row between the banks holds little routing room beyond it. On d231336 the detailed router
   slowed to one thread in the one tile where the strip opens into the short leg. Clearing that

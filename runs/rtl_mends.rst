@@ -112,7 +112,9 @@ The remaining misses are the Gray read pointer's crossings into the write side's
 synchronizer (``u_eb_read.read_gray[1]`` into ``u_eb_write.u_read_sync.stage1[1]``), listed on
 the pending row ``ilkn_lane:slack``. A margin of 20 ps was tried and stopped at global route: it
 reached 543 endpoints, most of them scan hops that already pass, and would have rerouted the
-partition under the top's running stages. The top's stages from the clock tree to detailed
+partition under the top's running stages. On the first route's global routes, outside the build,
+a margin of 12 ps reaches 53 endpoints with 80 buffers and 14 ps 98 endpoints with 130 buffers
+(+0.5% of cell area); neither has been routed. The top's stages from the clock tree to detailed
 routing read the partition's views of the first route; its ECO, final stage, views and sign-off
 read those of the second. The two differ only in the partition's internal paths and wiring
 (clock tree paths within 3 ps). A build from a clean checkout runs the top against the second

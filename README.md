@@ -103,7 +103,8 @@ Known weaknesses, each listed in signoff/pending or runs/:
   the sync-row rule does not catch it.
 - The partition's shift-mode hold stage repairs with a 6 ps margin on global routes, and
   sign-off's extraction reads the Gray pointer's crossings about 12 ps lower: five miss by up to
-  6.2 ps at FF. A margin of 20 ps reached 543 endpoints and has not been routed.
+  6.2 ps at FF. On the same global routes a margin of 14 ps reaches 98 endpoints with 130
+  buffers (12 ps: 53 and 80; 20 ps: 543 endpoints); none has been routed.
 - The top's stages from the clock tree to detailed routing on f0a20cc read the partition's views
   of its first route, before the shift-mode hold stage; the ECO, the final stage, the views and
   sign-off read the final ones (runs/rtl_mends.rst).

@@ -16,16 +16,18 @@ placed eight times, and the top `ilkn_rx` with ten SRAM macros.
 ![ilkn_lane routed](runs/ilkn_lane_route.png)
 
 The routed partition of f0a20cc on the mended RTL (left, 32.8 x 108 um) and the routed top of
-b691132's placement on the RTL before the mends, routed by the flow of 03709c8 (below; the ECO of 4d53da2 swaps threshold voltages and changes no wire, and
-the picture drawn from its final database is the same).
+b691132's placement on the RTL before the mends, routed by the flow of 03709c8 (below; the ECO
+of 4d53da2 swaps threshold voltages and changes no wire, and the picture drawn from its final
+database is the same).
 
 ![ilkn_rx routed](runs/ilkn_rx_route.png)
 
 ## Status
 
-**Not signed off.** Six defects found by running the design are mended at their causes, each
-with a test that fails on 09bb4ab and passes after the mend (runs/rtl_mends.rst): one lane's
-spoiled sync word took the whole link down (4985bdb, 3b14a97), the packer lost or merged beats
+**Not signed off.** Six defects found by running the design are mended at their causes in
+4985bdb (partition) and 3b14a97 (top), each with a test that fails on 09bb4ab and passes after
+the mend (runs/rtl_mends.rst): one lane's spoiled sync word took the whole link down, the packer
+lost or merged beats
 when a group of four words closed more than it passed on, a lane reset could read at the top as a
 renewed diagnostic mask, a bad diagnostic window acted only after a row of the next metaframe was
 destriped, a metaframe length written below a lane's position kept a false frame lock, and
@@ -34,8 +36,8 @@ folder with the flow of f0a20cc, which adds a shift-mode hold stage to the parti
 the top's abstract LEF and Liberty views.
 
 The partition is routed without a violation. Its full sign-off run on f0a20cc (recorded) ends in
-SIGNOFF OPEN with 25 checks passed and slack open in shift mode alone: hold at FF misses by 6.2 ps over five crossings
-of the Gray read pointer, on the pending row `ilkn_lane:slack` (the partition was signed off on
+SIGNOFF OPEN with 25 checks passed and slack open in shift mode alone: hold at FF misses by
+6.2 ps over five crossings of the Gray read pointer, on the pending row `ilkn_lane:slack` (the partition was signed off on
 373d6df's RTL). The top is placed (44% utilization, core_clk +32.2 ps), its clock stage meets
 setup (+20.1 ps) and its global route has no overflow (core_clk +7.7 ps; cfg_clk -154.9 ps in
 the two-corner session, which the ECO's session of the slow corner alone repairs, as on the

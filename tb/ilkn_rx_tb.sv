@@ -447,8 +447,14 @@ module ilkn_rx_tb;
     for (int k = 0; k < LOOP_DEPTH; k++) loop_line[k] = 24'h0;
   end
 
+  // the loop carries nothing until the core reset has been asserted: before it a netlist's outputs
+  // hold their start values, and core_clk's first fall (from X at time 0) comes before the reset
+  bit loop_reset_seen = 1'b0;
+
   always @(negedge core_clk) begin
-    loop_line[loop_index] <= {tx_local_xoff, 2'b00, tx_map_req, tx_map_ack, 1'b0, tx_map_lane};
+    if (core_rst_n === 1'b0) loop_reset_seen = 1'b1;
+    loop_line[loop_index] <= loop_reset_seen ? {tx_local_xoff, 2'b00, tx_map_req, tx_map_ack, 1'b0, tx_map_lane}
+                                             : 24'h0;
     loop_index <= (loop_index + 1) % LOOP_DEPTH;
     loop_view <= loop_line[(loop_index + LOOP_DEPTH - loop_delay) % LOOP_DEPTH];
   end

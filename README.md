@@ -48,8 +48,8 @@ floorplan stalled at 2,095 after 9. The 8 left are end-of-line keep-outs on M4 a
 chain pins (``lane_scan[24]`` to ``[27]``). After the ECO, setup passes at SS (core_clk +4.1 ps,
 cfg_clk +10.9 ps). The top's full sign-off on that route is **not passed**: hold misses at FF by
 12.9 ps (21 endpoints, scan hops), 133 pins are over the slew limit at SS, the synthesis
-netlist has 55,066 cells against the ceiling of 54,000, one gate-level run of the synthesis
-netlist fails (announce_cases, seed 1), and routing counts the 8 violations; each is on its row
+netlist has 55,066 cells against the ceiling of 54,000, and routing counts the 8 violations;
+each is on its row
 in signoff/pending. The global
 route's estimate read core_clk -121.2 ps, where a read bit of lane 0 ran through the strip under
 the partitions, and a tie cell drives ten loads across the short leg (runs/rtl_mends.rst,
@@ -147,13 +147,6 @@ Known weaknesses, each listed in signoff/pending or runs/:
   read -121.2 ps on the estimate; routed and swapped it passes (+4.1 ps at SS), a thin margin.
   A tie cell drives eight ``u_deskew.ahead`` inputs and two output buffers across the short leg
   (591.7 ps of slew at FF); the flow splits no tie net by load.
-- The synthesis netlist fails one gate-level run (announce_cases, random start values of seed 1),
-  through the bench: core_clk starts as X and is set to 0 at time 0, which its negedge processes
-  take as an edge, so the transmitter loop samples the netlist's start value of tx_map_req (1,
-  lane 7) before the resets are asserted at 1 ps, and 60 cycles later its far end removes lane 7
-  at link-up and the test's later steps fail. The final netlist with that seed passes. The loop
-  is not yet kept from sampling before the first reset; this cause is read from the log and the
-  bench, and no run with the loop mended has been made (signoff/pending).
 - The steering's selection packs to the legalizer's limit where global placement puts it, and the
   row between the banks holds little routing room beyond it. On d231336 the detailed router
   slowed to one thread in the one tile where the strip opens into the short leg. Clearing that

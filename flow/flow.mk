@@ -42,6 +42,7 @@ build/ilkn_rx/grt.inputs: INPUTS = flow/scripts/top_grt.tcl flow/scripts/load_co
 build/ilkn_rx/route.inputs: INPUTS = flow/scripts/top_route.tcl flow/scripts/procs.tcl constraints/ilkn_rx.func.sdc flow/ilkn_rx/config.mk
 build/ilkn_rx/extract.inputs: INPUTS = flow/scripts/top_extract.tcl
 build/ilkn_rx/eco.inputs: INPUTS = flow/scripts/top_eco.tcl flow/scripts/top_eco_cfg.tcl flow/scripts/load_corners.tcl flow/scripts/load.tcl flow/scripts/procs.tcl constraints/ilkn_rx.func.sdc constraints/ilkn_rx.shift.sdc
+build/ilkn_rx/eco_route.inputs: INPUTS = flow/scripts/top_eco_route.tcl flow/scripts/load_corners.tcl flow/scripts/load.tcl flow/scripts/procs.tcl constraints/ilkn_rx.func.sdc constraints/ilkn_rx.shift.sdc
 build/ilkn_rx/views.inputs: INPUTS = flow/scripts/top_views.tcl flow/scripts/load.tcl constraints/ilkn_rx.func.sdc
 build/ilkn_rx/final.inputs: INPUTS = flow/scripts/top_final.tcl flow/scripts/procs.tcl flow/scripts/report_timing.tcl constraints/ilkn_rx.func.sdc
 build/%/picture.inputs: INPUTS = flow/scripts/picture.tcl
@@ -162,6 +163,22 @@ build/ilkn_rx/6_eco.odb: build/ilkn_rx/6_route.odb build/ilkn_rx/6_route.spef bu
 	    ECO_CFG_SWAPS=build/ilkn_rx/6_eco_shift_swaps.txt $(call ECO_STEP,shift_hold)
 	ECO_CFG_STEP=setup_check ECO_IN_ODB=build/ilkn_rx/6_eco_shift_hold.odb ECO_OUT_ODB=$@ \
 	    ECO_CFG_SWAPS=build/ilkn_rx/6_eco_shift_swaps.txt $(call ECO_STEP,setup_check)
+
+# the ECO with cells after the swaps (top_eco_route.tcl): tie cells split by load, delay buffers on
+# the last hold misses, and the nets of the detailed router's last violations routed again. It is
+# not a stage of the flow: on 1a7e0f2's route its detailed route on the routed database stalled
+# with 124 violations, where the route alone left 8 (runs/rtl_mends.rst, "Cells after routing"),
+# so the final stage reads the swapped database; it runs by hand with this target
+ECO_ROUTE = ECO_IN_ODB=build/ilkn_rx/6_eco.odb ECO_SPEF=build/ilkn_rx/6_route.spef \
+	    ECO_SHIFT_LIST=build/ilkn_rx/6_eco_route_shift.txt
+build/ilkn_rx/6_eco_route.odb: build/ilkn_rx/6_eco.odb build/ilkn_rx/6_route.spef build/ilkn_rx/6_route.odb \
+	    build/ilkn_rx/eco_route.inputs | $(LANE_ABSTRACT)
+	ECO_ROUTE_STEP=shift_targets $(ECO_ROUTE) $(OPENROAD) -log build/ilkn_rx/6_eco_route_shift.log \
+	    flow/scripts/top_eco_route.tcl
+	ECO_ROUTE_STEP=insert $(ECO_ROUTE) ECO_DRC=build/ilkn_rx/7_route_drc.rpt ECO_OUT_ODB=$@ \
+	    ECO_BUFFERS=build/ilkn_rx/6_eco_route_cells.txt \
+	    $(if $(TOP_DROUTE_END_ITER),TOP_DROUTE_END_ITER=$(TOP_DROUTE_END_ITER)) openroad -exit -no_init \
+	    -threads $(TOP_ROUTE_THREADS) -log build/ilkn_rx/6_eco_route.log flow/scripts/top_eco_route.tcl
 
 build/ilkn_rx/6_final.odb: build/ilkn_rx/6_eco.odb build/ilkn_rx/final.inputs
 	$(OPENROAD) -log build/ilkn_rx/6_final.log flow/scripts/top_final.tcl

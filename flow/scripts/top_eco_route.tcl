@@ -1,34 +1,42 @@
-# ECO with buffers on the routed top, after the threshold-voltage swaps (top_eco.tcl,
-# top_eco_cfg.tcl), for the misses that no swap can take:
-# - pins over the slew limit on long nets whose drivers are already at the fastest flavour: on
-#   03709c8's route, 14 pins at SS on three nets, two of them read-bus nets from a partition's
-#   buffer 110 um across the strip into the selection's AO22 inputs (up to 345.7 ps against 320)
-#   and one a status register's output 80 um long. A strong driver (a buffer of drive 4 and up)
-#   gets a repeater halfway to the centroid of its loads over the aim, which then drives those
-#   loads and every load nearer to it than to the driver; a weak driver gets a buffer beside it
-#   that drives all its loads;
-# - setup misses at SS whose path holds a weak gate into a long wire: on 03709c8's route
-#   u_deskew.sync_now[0] missed by 0.7 ps behind an AND5x1 driving 96 um into its D pin (304 ps
-#   slew); the net with the slowest load pin on each such path gets a buffer beside its driver;
-# - hold misses at FF that the swaps left, in function mode (4 endpoints at -2.9 ps on 03709c8's
-#   route) and in shift mode (6 endpoints at -4.5 ps), each of whose D pins gets a delay buffer
-#   beside it, where setup at SS at that pin has room for it.
-# The buffers are legalized with every other cell held in place, and the nets that they change are
-# routed again (incremental global route, then detailed route on the routed database).
-# Not yet a stage of the flow (runs/top_route.rst, "Buffers after routing"): on the swapped
-# database of 25a03a6 the detailed router, which keeps the wires it finds but visits the whole die
-# (15 minutes for its first iteration on 10 threads, 28 to 30 GB), stopped at a scan-enable pin far
-# from every buffer (DRT-1231) until the wires around it were taken up, and then did not converge:
-# 153 violations after 10 iterations with 22 buffers, 253 with 58, most of them shorts of the
-# rerouted read-bus nets in the strip's row. By hand:
-#   ECO_ROUTE_STEP=shift_targets ECO_IN_ODB=build/ilkn_rx/6_eco.odb ECO_SPEF=build/ilkn_rx/6_route.spef
-#     ECO_SHIFT_LIST=LIST openroad -exit -no_init flow/scripts/top_eco_route.tcl
-#   then ECO_ROUTE_STEP=insert with the same, ECO_OUT_ODB=ODB and ECO_BUFFERS=LIST2
+# ECO with cells after routing, on the routed top after the threshold-voltage swaps (top_eco.tcl,
+# top_eco_cfg.tcl), for the misses that no swap can take. It is not a stage of the flow (make runs
+# it only when build/ilkn_rx/6_eco_route.odb is asked for, and the final stage reads the swapped
+# database): on 1a7e0f2's route, with the ties, the hold buffers and the keep-outs below (54 cells),
+# its detailed route on the routed database stopped once at DRT-1231 and then stalled at 124
+# violations from its eleventh iteration to its twentieth, where the route alone had left 8
+# (runs/rtl_mends.rst, "Cells after routing"). Its targets:
+# - tie cells whose one net reaches loads far apart: on 1a7e0f2's route a TIELOx1 drove ten
+#   register inputs across the short leg (up to 573 ps of slew at SS). Each load gets a tie cell
+#   of its own beside it (repair_tie_fanout);
+# - pins over the slew limit, and outputs over their capacitance limit, on nets whose drivers are
+#   already at the fastest flavour: on 1a7e0f2's route, 133 pins at SS on 25 nets, most of them
+#   BUFx2 nets of ten inputs spread 30 to 80 um along the SRAM banks' pin channels (up to 596 ps).
+#   These are listed and left as they are (strong_repeaters and long_net_buffers below, with the
+#   trials that set them). Where long_net_buffers is set, a weak driver gets a buffer beside it
+#   that drives all its loads; where strong_repeaters is set, a strong driver (a buffer of drive 4
+#   and up) gets a repeater halfway to the centroid of its loads over the limit, which then drives
+#   those loads and every load nearer to it than to the driver;
+# - setup misses at SS whose path holds a weak gate into a long wire: where long_net_buffers is
+#   set, the net with the slowest load pin on each such path gets a buffer beside its driver;
+# - hold misses at FF that the swaps left, in function mode and in shift mode (on 1a7e0f2's route 21
+#   endpoints, the worst -12.9 ps on a scan hop between receive-buffer registers), each of whose D
+#   or SI pins gets one delay buffer, or two in a row where hold is under -6 ps (hold_step under
+#   the aim), where setup at SS at that pin has room for them;
+# - the detailed router's last violations (7_route_drc.rpt): each net named there is routed again.
+#   Where a violation lies on a partition's pin (on 1a7e0f2's route, 8 end-of-line keep-outs on M4
+#   where the scan chain leaves lane 5's right edge, the chain's wires running out along M4 beside
+#   the pin), a blockage on the pin's layer just outside the partition's edge makes the router
+#   reach that pin from the layer above, as it does at the other partitions; the blockage is taken
+#   away again before the database is written.
+# The new cells are legalized with every other cell held in place, and the nets that they change
+# are routed again (incremental global route, then detailed route on the routed database, which
+# keeps every other wire).
 # Steps (ECO_ROUTE_STEP), each a session of its own:
 #   shift_targets (FF, shift mode): the shift mode's hold endpoints under the aim, to a list
-#   insert (SS and FF, function mode): the targets above, the buffers, legalization and routing
+#   insert (SS and FF, function mode): the targets above, the cells, legalization and routing
 # inputs: ECO_IN_ODB (the swapped database), ECO_SPEF (the extraction of its routes; the swaps do
-# not change a wire), ECO_SHIFT_LIST; output: ECO_OUT_ODB, and the list of buffers (ECO_BUFFERS)
+# not change a wire), ECO_SHIFT_LIST, ECO_DRC (the detailed router's last report); output:
+# ECO_OUT_ODB, and the list of cells made (ECO_BUFFERS)
 set step $::env(ECO_ROUTE_STEP)
 if {$step ni {shift_targets insert}} {
     error "ECO_ROUTE_STEP must be shift_targets or insert, not $step"
@@ -36,16 +44,35 @@ if {$step ni {shift_targets insert}} {
 set eco_in $::env(ECO_IN_ODB)
 set eco_spef $::env(ECO_SPEF)
 set shift_list $::env(ECO_SHIFT_LIST)
+foreach name {eco_in eco_spef} {
+    if {![file exists [set $name]]} {
+        error "[set $name] not found"
+    }
+}
 
 # aims: slew within the limit, hold at FF at least 2 ps, setup at SS at least 5 ps; a hold buffer
 # goes in only where setup at SS at its pin keeps 40 ps. A net that keeps its wires keeps its
-# slew, so slew has no margin: with 95% of the limit, 44 nets took buffers on a trial, most in the
-# strip's row under the read buses, and after 10 iterations the detailed router still had 253
-# violations, most of them shorts of those nets on M2 and M4
+# slew, so slew has no margin: on a trial on 25a03a6's route with 95% of the limit, 44 nets took
+# buffers, most in the strip's row under the read buses, and after 10 iterations the detailed
+# router still had 253 violations, most of them shorts of those nets on M2 and M4. A hold miss
+# deeper than hold_step takes two delay buffers in a row
 set slew_aim 1.0
 set hold_aim 2.0
 set setup_aim 5.0
 set hold_room 40.0
+set hold_step 8.0
+# repeaters on the nets of strong drivers: on 1a7e0f2's route 17 of them (six on the read buses'
+# repeater nets in the strip over the partitions, the rest in the banks' pin channels) were named
+# in 351 of the 912 violations that the detailed router left, stalled from its third iteration to
+# its twentieth, most of them shorts along tracks that the old wires held; so they are left out,
+# and those nets stay over the limit
+set strong_repeaters 0
+# buffers beside weak drivers, for slew and for setup: each routes the driver's long net again. On
+# 1a7e0f2's route, with 14 of them (13 for slew, one for setup) beside the weak drivers in the
+# banks' pin channels, the detailed router stalled at 308 to 313 violations from its fourth
+# iteration to its ninth, where the run was stopped, 169 of them naming those long nets; so they
+# are left out too, and those nets stay over the limit
+set long_net_buffers 0
 
 proc worst_slack {pins side} {
     set worst 1e9
@@ -108,6 +135,33 @@ set_layers_from_config ilkn_rx
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# the global router follows every change from here on
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getLocation]
+}
+global_route -start_incremental
+
+# tie cells: each load gets one of its own beside it, before the slew targets are found, so that no
+# tie net is one of them
+set tie_cells {}
+foreach inst [$block getInsts] {
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+        lappend tie_cells [[$inst getMaster] getName]
+    }
+}
+foreach master [lsort -unique $tie_cells] {
+    set port [expr {[string match TIEHI* $master] ? "H" : "L"}]
+    repair_tie_fanout -verbose [get_lib_pins */$master/$port]
+}
+set tie_made {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        lappend tie_made [$inst getName]
+    }
+}
+puts "tie cells before: [llength $tie_cells]; tie cells made: [llength $tie_made]"
+
 # the database's instance of a pin as timing names it (timing's names of flattened registers
 # differ from the database's by the escapes)
 proc db_iterm {pin} {
@@ -140,7 +194,7 @@ set claimed [dict create]
 set_max_transition [expr {$slew_aim * 320.0}] [current_design]
 proc slew_pins {} {
     sta::redirect_string_begin
-    report_check_types -max_slew -violators
+    report_check_types -max_slew -max_capacitance -violators
     set text [sta::redirect_string_end]
     set pins {}
     foreach line [split $text "\n"] {
@@ -151,17 +205,32 @@ proc slew_pins {} {
     return [lsort -unique $pins]
 }
 set by_net [dict create]
+# an output over its capacitance limit counts each of its net's loads as over the limit
 foreach name [slew_pins] {
     set pin [get_pins -quiet $name]
-    if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+    if {$pin eq ""} {
+        error "pin over a limit not found: $name"
+    }
     set net [get_nets -of_objects $pin]
-    dict lappend by_net [get_full_name $net] $pin
+    if {[get_property $pin direction] eq "input"} {
+        dict lappend by_net [get_full_name $net] $pin
+    } else {
+        foreach load [get_pins -of_objects $net -filter "direction==input"] {
+            dict lappend by_net [get_full_name $net] $load
+        }
+    }
 }
 dict for {net_name pins} $by_net {
     set net [get_nets $net_name]
     set driver [driver_pin $net]
     if {$driver eq ""} continue
     lassign [pin_xy $driver] dx dy
+    if {[strong_driver $driver] && !$strong_repeaters} {
+        puts [format "slew: net %s, driver %s (%s), %d loads over %.0f ps, left: a strong driver" $net_name \
+            [get_full_name $driver] [get_property [get_cells -of_objects $driver] ref_name] [llength $pins] \
+            [expr {$slew_aim * 320.0}]]
+        continue
+    }
     if {[strong_driver $driver]} {
         # a repeater halfway to the centroid of the loads over the aim; it takes those loads and
         # every other load nearer to it than to the driver
@@ -184,8 +253,13 @@ dict for {net_name pins} $by_net {
             }
         }
         lappend targets [list slew_repeater $net_name $loads $bx $by BUFx4f_ASAP7_75t_SL]
-    } else {
+    } elseif {$long_net_buffers} {
         lappend targets [list slew_driver $net_name {} $dx $dy BUFx4f_ASAP7_75t_SL]
+    } else {
+        puts [format "slew: net %s, driver %s (%s), %d loads over %.0f ps, left: a long net" $net_name \
+            [get_full_name $driver] [get_property [get_cells -of_objects $driver] ref_name] [llength $pins] \
+            [expr {$slew_aim * 320.0}]]
+        continue
     }
     dict set claimed $net_name 1
     puts [format "slew: net %s, driver %s (%s), %d loads over %.0f ps" $net_name [get_full_name $driver] \
@@ -218,6 +292,10 @@ foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1
         continue
     }
     if {[dict exists $claimed $net_name]} continue
+    if {!$long_net_buffers} {
+        puts [format "setup: %s (%.1f ps) left: its net %s is a long net" $endpoint [get_property $path slack] $net_name]
+        continue
+    }
     lassign [pin_xy $driver] dx dy
     lappend targets [list setup_driver $net_name {} $dx $dy BUFx4f_ASAP7_75t_SL]
     dict set claimed $net_name 1
@@ -255,22 +333,35 @@ foreach entry $hold_pins {
     set net_name [get_full_name [get_nets -of_objects $pin]]
     lassign [pin_xy $pin] x y
     lappend targets [list hold $net_name [list $pin] $x $y BUFx2_ASAP7_75t_R]
+    if {$slack < $hold_aim - $hold_step} {
+        # the second buffer goes between the first and the pin: its net is found once the first is in
+        lappend targets [list hold_second $name [list $pin] $x $y BUFx2_ASAP7_75t_R]
+    }
     puts [format "hold: %s (%.1f ps at FF, %s mode, setup at SS %.1f ps)" $name $slack $mode $setup]
 }
 puts "targets: [llength $targets]"
 
-# the buffers; the global router follows the changes from here on
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [$inst getLocation]
-}
-global_route -start_incremental
+# the buffers
 set changed [dict create]
 set made {}
 set made_names {}
+foreach name $tie_made {
+    set inst [$block findInst $name]
+    lappend made [list $name tie [[[$inst findITerm [expr {[string match TIEHI* [[$inst getMaster] getName]] ? "H" : "L"}]] getNet] getName] [[$inst getMaster] getName]]
+    lappend made_names $name
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+            dict set changed [[$iterm getNet] getName] 1
+        }
+    }
+}
 set index 0
 foreach target $targets {
     lassign $target kind net_name loads x y cell
+    if {$kind eq "hold_second"} {
+        # the pin's net as it is now, behind the first delay buffer
+        set net_name [get_full_name [get_nets -of_objects [get_pins $net_name]]]
+    }
     set name eco_${kind}_$index
     set args [list -buffer_cell $cell -net [get_nets $net_name] -location [list [expr {double($x) / $dbu}] \
         [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net]
@@ -313,7 +404,12 @@ foreach inst [$block getInsts] {
 # two sites of padding on each side of a new buffer keep it off its neighbours' pins, whose access
 # points the detailed router would otherwise have to find again among wires it keeps
 set_placement_padding -instances [get_cells $made_names] -left 2 -right 2
-detailed_placement -max_displacement {20 5}
+# near the target first; on 1a7e0f2's route 11 of 85 cells found no room within 20 um and 5 rows
+# among the receive buffer's registers and in the banks' pin channels, and went further out
+if {[catch {detailed_placement -max_displacement {20 5}} message]} {
+    puts "legalization within 20 um and 5 rows failed ($message); again within 100 um and 30 rows"
+    detailed_placement -max_displacement {100 30}
+}
 foreach inst $held_in_place {
     $inst setPlacementStatus PLACED
 }
@@ -331,6 +427,91 @@ foreach inst [$block getInsts] {
         }
     }
 }
+
+# the detailed router's last violations: the nets that each names are routed again, and a violation
+# on a partition's pin gets a blockage on the pin's layer over the pin's track just outside the
+# partition's edge, half a micron deep
+set drc_report $::env(ECO_DRC)
+if {![file exists $drc_report]} {
+    error "$drc_report not found"
+}
+set handle [open $drc_report r]
+set drc_text [read $handle]
+close $handle
+set violations 0
+set blockages {}
+set current_srcs ""
+foreach line [split $drc_text "\n"] {
+    if {[regexp {^violation type: (\S+)} $line -> type]} {
+        incr violations
+        continue
+    }
+    if {[regexp {^\s*srcs: (.*)$} $line -> current_srcs]} continue
+    if {![regexp {^\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $line -> \
+            x0 y0 x1 y1 layer_name]} {
+        if {[string trim $line] ne ""} {
+            error "unparsed line in $drc_report: $line"
+        }
+        continue
+    }
+    set block_inst ""
+    # split, not read as a list, which would take the escapes off the bus bits' brackets
+    foreach src [split [string trim $current_srcs] " "] {
+        if {[regexp {^net:(.*)$} $src -> net_name]} {
+            # the report escapes the brackets of bus bits, as the database does
+            set net [$block findNet $net_name]
+            if {$net eq "NULL"} {
+                error "net $net_name of $drc_report not found"
+            }
+            dict set changed [$net getName] 1
+        } elseif {[regexp {^inst:(.*)$} $src -> inst_name]} {
+            set inst [$block findInst $inst_name]
+            if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+                set block_inst $inst
+            }
+        } else {
+            error "unparsed source in $drc_report: $src"
+        }
+    }
+    if {$block_inst eq ""} continue
+    set box [$block_inst getBBox]
+    set x [expr {round(($x0 + $x1) / 2 * $dbu)}]
+    set y [expr {round(($y0 + $y1) / 2 * $dbu)}]
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    # the blockage covers the pin's track and one track either side, from the edge nearer the
+    # violation outwards by half a micron
+    set half [expr {[$layer getPitch] + [$layer getWidth] / 2}]
+    set depth [expr {$dbu / 2}]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+        if {abs($x - [$box xMax]) < abs($x - [$box xMin])} {
+            set bx0 [$box xMax]
+            set bx1 [expr {[$box xMax] + $depth}]
+        } else {
+            set bx0 [expr {[$box xMin] - $depth}]
+            set bx1 [$box xMin]
+        }
+        set by0 [expr {$y - $half}]
+        set by1 [expr {$y + $half}]
+    } else {
+        if {abs($y - [$box yMax]) < abs($y - [$box yMin])} {
+            set by0 [$box yMax]
+            set by1 [expr {[$box yMax] + $depth}]
+        } else {
+            set by0 [expr {[$box yMin] - $depth}]
+            set by1 [$box yMin]
+        }
+        set bx0 [expr {$x - $half}]
+        set bx1 [expr {$x + $half}]
+    }
+    set key "$layer_name $bx0 $by0 $bx1 $by1"
+    if {[lsearch -exact $blockages $key] >= 0} continue
+    lappend blockages $key
+    odb::dbObstruction_create $block $layer $bx0 $by0 $bx1 $by1
+    puts [format "blockage on %s at %.3f %.3f to %.3f %.3f um beside %s" $layer_name [expr {double($bx0) / $dbu}] \
+        [expr {double($by0) / $dbu}] [expr {double($bx1) / $dbu}] [expr {double($by1) / $dbu}] [$block_inst getName]]
+}
+puts "violations in $drc_report: $violations; blockages beside partitions: [llength $blockages]"
+
 set handle [open $buffer_list w]
 puts $handle "# buffers of the ECO after routing (top_eco_route.tcl): instance, kind, net, cell, placed x and y in um"
 foreach entry $made {
@@ -422,5 +603,20 @@ while {1} {
     puts "detailed routing restart $restarts: no access point at $pin_name; [clear_around $inst] nets within 2 um lose their wires"
 }
 puts "detailed routing restarts: $restarts"
+check_antennas -report_file build/ilkn_rx/7_eco_antennas.rpt
+
+# the blockages beside the partitions were for this route alone
+set removed 0
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set key "[[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    if {[lsearch -exact $blockages $key] >= 0} {
+        odb::dbObstruction_destroy $obstruction
+        incr removed
+    }
+}
+if {$removed != [llength $blockages]} {
+    error "blockages made: [llength $blockages], removed: $removed"
+}
 
 write_db $eco_out

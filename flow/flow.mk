@@ -168,17 +168,25 @@ build/ilkn_rx/6_eco.odb: build/ilkn_rx/6_route.odb build/ilkn_rx/6_route.spef bu
 # the last hold misses, and the nets of the detailed router's last violations routed again. It is
 # not a stage of the flow: on 1a7e0f2's route its detailed route on the routed database stalled
 # with 124 violations, where the route alone left 8 (runs/rtl_mends.rst, "Cells after routing"),
-# so the final stage reads the swapped database; it runs by hand with this target
+# so the final stage reads the swapped database; it runs by hand with the targets below
 ECO_ROUTE = ECO_IN_ODB=build/ilkn_rx/6_eco.odb ECO_SPEF=build/ilkn_rx/6_route.spef \
-	    ECO_SHIFT_LIST=build/ilkn_rx/6_eco_route_shift.txt
-build/ilkn_rx/6_eco_route.odb: build/ilkn_rx/6_eco.odb build/ilkn_rx/6_route.spef build/ilkn_rx/6_route.odb \
+	    ECO_SHIFT_LIST=build/ilkn_rx/6_eco_route_shift.txt ECO_DRC=build/ilkn_rx/7_route_drc.rpt
+build/ilkn_rx/6_eco_route_shift.txt: build/ilkn_rx/6_eco.odb build/ilkn_rx/6_route.spef \
 	    build/ilkn_rx/eco_route.inputs | $(LANE_ABSTRACT)
 	ECO_ROUTE_STEP=shift_targets $(ECO_ROUTE) $(OPENROAD) -log build/ilkn_rx/6_eco_route_shift.log \
 	    flow/scripts/top_eco_route.tcl
-	ECO_ROUTE_STEP=insert $(ECO_ROUTE) ECO_DRC=build/ilkn_rx/7_route_drc.rpt ECO_OUT_ODB=$@ \
-	    ECO_BUFFERS=build/ilkn_rx/6_eco_route_cells.txt \
+build/ilkn_rx/6_eco_route.odb: build/ilkn_rx/6_eco_route_shift.txt build/ilkn_rx/6_route.odb
+	ECO_ROUTE_STEP=insert $(ECO_ROUTE) ECO_OUT_ODB=$@ ECO_BUFFERS=build/ilkn_rx/6_eco_route_cells.txt \
 	    $(if $(TOP_DROUTE_END_ITER),TOP_DROUTE_END_ITER=$(TOP_DROUTE_END_ITER)) openroad -exit -no_init \
 	    -threads $(TOP_ROUTE_THREADS) -log build/ilkn_rx/6_eco_route.log flow/scripts/top_eco_route.tcl
+
+# the same cells and the slew and setup buffers, with the whole top routed again from the global
+# routes (ECO_ROUTE_ALL); not a stage of the flow either
+build/ilkn_rx/6_eco_route_all.odb: build/ilkn_rx/6_eco_route_shift.txt build/ilkn_rx/6_route.odb
+	ECO_ROUTE_STEP=insert ECO_ROUTE_ALL=1 $(ECO_ROUTE) ECO_OUT_ODB=$@ \
+	    ECO_BUFFERS=build/ilkn_rx/6_eco_route_all_cells.txt \
+	    $(if $(TOP_DROUTE_END_ITER),TOP_DROUTE_END_ITER=$(TOP_DROUTE_END_ITER)) openroad -exit -no_init \
+	    -threads $(TOP_ROUTE_THREADS) -log build/ilkn_rx/6_eco_route_all.log flow/scripts/top_eco_route.tcl
 
 build/ilkn_rx/6_final.odb: build/ilkn_rx/6_eco.odb build/ilkn_rx/final.inputs
 	$(OPENROAD) -log build/ilkn_rx/6_final.log flow/scripts/top_final.tcl

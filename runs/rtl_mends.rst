@@ -287,3 +287,62 @@ traces and the Gray-bus skew pass; core_clk insertion 634.2 ps against 595 and s
 against 80 fail, as do flat timing (chain input into lane 0 -20.1 ps at SS, hold -12.9 ps at
 FF, and in shift mode -324.1 ps at SS and -248.7 ps at FF into the strip's status registers),
 each on its row in signoff/pending.
+
+Cells after routing
+-------------------
+
+On 1a7e0f2's route three misses are left that no threshold-voltage swap can take: the 8
+end-of-line keep-outs, hold at FF (-12.9 ps, 21 endpoints) and 133 pins over the slew limit at
+SS. ``flow/scripts/top_eco_route.tcl`` (the buffer ECO of b6ab925, extended) puts cells into the
+swapped database with every other cell held in place, routes the nets that they change again
+(incremental global route, then detailed route on the routed database, which keeps every other
+wire), and routes again the nets that the route's last report names. On this route it found:
+
+- two tie cells: a TIELOx1 driving ten ``u_deskew.ahead`` D inputs and two buffers across the
+  short leg, and a TIEHIx1 with eight loads; ``repair_tie_fanout`` gives each load its own (18);
+- 30 nets over the slew limit at SS or FF: 17 with a strong driver (BUFx6f and up; six of them
+  read-bus repeater nets in the strip over the partitions, the rest in the banks' pin channels)
+  and 13 with a weak one (mostly BUFx2 nets of ten inputs along the pin channels); one setup path
+  under 5 ps at SS (+4.1 ps into ``u_buffer.g_chunk[1].data[5][7]``) behind an AND3x1;
+- 23 hold endpoints under +2 ps at FF in function mode (the shift mode's 23 are the same pins),
+  all SI pins of scan hops but three address inputs of ``u_buffer.g_data[0]``'s macro; each takes
+  a BUFx2 (RVT), two in a row under -6 ps, 36 in all. Legalization within 20 um and 5 rows failed
+  for 11 cells in the second pin channel (x 418 to 431 um), which went within 100 um and 30 rows;
+- the 8 keep-outs: ``lane_scan[24]`` to ``[27]`` run out along M4 from lane 5's pins (x 222.67 to
+  222.91 um) to the lockup latches in the channel beside it, where at the other partitions the
+  router drops onto the pin from M5. A blockage on M4, 0.5 um deep outside the edge over the
+  pin's track and one either side, made it do so here; the blockage is taken away before the
+  database is written.
+
+Three runs on 1a7e0f2's swapped database, each with a cap of 20 iterations (14 threads; the
+router's counts do not depend on the thread count). In each the router stopped once at DRT-1231
+at ``u_packer.queue[654]``'s scan-enable pin, far from every new cell; the script then takes up
+the wires of the 246 nets within 2 um of it and starts the router again. Each run took 30 to 50
+minutes from its new cells to the router's first report, and 20 to 40 seconds an iteration once
+the count had stalled.
+Violations after each iteration, from the router's log:
+
+==========================================  =====  ===================================================
+Run                                         Cells  Violations
+==========================================  =====  ===================================================
+Ties, hold, keep-outs, all 30 slew nets     85     5,693, 1,282, 1,145, 931, 922, 917, then 912 from
+and the setup path                                 iteration 11 to 20
+As above, without the 17 strong drivers'    68     3,267, 593, 479, 323, 313, 312, 310, 310, 310, 308;
+repeaters                                          stopped after iteration 9
+Ties, hold and keep-outs                    54     2,377, 341, 282, 134, 132, 131, then 124 from
+                                                   iteration 11 to 20
+==========================================  =====  ===================================================
+
+In the first run the repeaters' nets are named in 351 of the 912, most of them shorts along
+tracks that the old wires hold in the strip over the partitions and in the pin channels; in the
+second the 14 long nets routed again from their new buffers are named in 169 of the 308. In the
+third, which clears the 8 keep-outs (no violation there names a ``lane_scan`` net), 61 of the
+124 name the three BUFx16f repeater nets of macro 0's address bits, whose hold buffers at the
+macro's pins route the whole net again, 25 name the hold buffers' nets in the pin channel, and
+38 others. The router does not clear these in its later iterations, where the route from the
+global routes cleared 49,490 in 20. None of the three is kept: the flow's final stage still
+reads the swapped database, and the script stays outside the flow with the slew and setup
+buffers behind two switches, off (``make build/ilkn_rx/6_eco_route.odb`` at 41e7a39 runs the
+third). Not tried: the same cells with every wire taken up and the global routes kept, a full
+detailed route of about 105 minutes; hold buffers only where the net is short; a restart at
+DRT-1231 that takes up only the nets of the pin's own cell.

@@ -73,6 +73,16 @@ set strong_repeaters 0
 # iteration to its ninth, where the run was stopped, 169 of them naming those long nets; so they
 # are left out too, and those nets stay over the limit
 set long_net_buffers 0
+# ECO_ROUTE_ALL=1: every signal net loses its wires ahead of the detailed route, which then routes
+# the whole top again from the global routes (the route alone cleared 49,490 violations in 20
+# iterations there), so no new net has to fit among old wires; the slew and setup buffers go in
+# too. Its reports carry the suffix _all
+set route_all [expr {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)}]
+set tag [expr {$route_all ? "_all" : ""}]
+if {$route_all} {
+    set strong_repeaters 1
+    set long_net_buffers 1
+}
 
 proc worst_slack {pins side} {
     set worst 1e9
@@ -521,7 +531,7 @@ foreach entry $made {
 }
 close $handle
 puts "buffers: [llength $made]; cells moved by legalization: $moved; nets to route again: [dict size $changed]"
-global_route -end_incremental -congestion_report_file build/ilkn_rx/6_eco_route_congestion.rpt
+global_route -end_incremental -congestion_report_file build/ilkn_rx/6_eco_route${tag}_congestion.rpt
 
 # nets without wires after the incremental route: those whose wires the router has taken up
 set unrouted 0
@@ -542,6 +552,13 @@ foreach net_name [dict keys $changed] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+if {$route_all} {
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
         incr destroyed
     }
 }
@@ -585,7 +602,7 @@ proc clear_around {inst} {
 set restarts 0
 while {1} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc build/ilkn_rx/7_eco_route_drc.rpt \
+    set failed [catch {detailed_route -output_drc build/ilkn_rx/7_eco_route${tag}_drc.rpt \
         -droute_end_iter $end_iter -drc_report_iter_step 1 -verbose 1} message]
     set text [utl::teeStringEnd]
     if {!$failed} break
@@ -603,7 +620,7 @@ while {1} {
     puts "detailed routing restart $restarts: no access point at $pin_name; [clear_around $inst] nets within 2 um lose their wires"
 }
 puts "detailed routing restarts: $restarts"
-check_antennas -report_file build/ilkn_rx/7_eco_antennas.rpt
+check_antennas -report_file build/ilkn_rx/7_eco${tag}_antennas.rpt
 
 # the blockages beside the partitions were for this route alone
 set removed 0

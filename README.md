@@ -46,11 +46,16 @@ the short leg, the pin channel of the first pairs no longer opens into the steer
 and the detailed route went from 49,490 violations to 8 in 20 iterations, where f0a20cc's
 floorplan stalled at 2,095 after 9. The 8 left are end-of-line keep-outs on M4 at lane 5's
 chain pins (``lane_scan[24]`` to ``[27]``). After the ECO, setup passes at SS (core_clk +4.1 ps,
-cfg_clk +10.9 ps). The top's full sign-off on that route is **not passed**: hold misses at FF by
-12.9 ps (21 endpoints, scan hops), 133 pins are over the slew limit at SS, the synthesis
-netlist has 55,066 cells against the ceiling of 54,000, and routing counts the 8 violations;
-each is on its row
-in signoff/pending. The global
+cfg_clk +10.9 ps). The top's full sign-off on that route (`signoff run signoff/ilkn_rx.toml
+--record` on 41e7a39, 17:12 to 17:50 UTC) ends in **SIGNOFF OPEN**, not signed off: 25 checks
+pass, drc, lvs, gatesim (24 of 24 runs, now that the bench's transmitter loop no longer samples
+a netlist's start values before the first reset, 3efe668) and mutants among them, and four are
+open on their rows in signoff/pending: hold misses at FF by 12.9 ps (21 endpoints, scan hops),
+133 pins are over the slew limit at SS, the synthesis netlist has 55,066 cells against the
+ceiling of 54,000, and routing counts the 8 violations. An ECO with cells after routing,
+outside the flow, clears the 8 and puts delay buffers on the hold endpoints, but its route on
+the routed database stalled at 124 violations elsewhere (runs/rtl_mends.rst, Cells after
+routing), so the final database is still the swapped one. The global
 route's estimate read core_clk -121.2 ps, where a read bit of lane 0 ran through the strip under
 the partitions, and a tie cell drives ten loads across the short leg (runs/rtl_mends.rst,
 Banks at the short leg's right end).
@@ -70,13 +75,13 @@ or a failing test, given in its commit; the mends of 4985bdb and 3b14a97 each ha
 | RTL | every unit at full size; frozen at 272d63e, then mended for six defects with failing tests (4985bdb, 3b14a97, runs/rtl_mends.rst) |
 | Bench | twelve runs pass (`signoff --only bench`); seven regression runs of the top (the six of the mends and `shift_resets`) pass in `scripts/coverage.sh` and as sign-off's extra bench, and the partition's port-level bench `lane_ports_tb` passes as its extra bench and in `make lane-unit` (aece207) |
 | Coverage | `scripts/coverage.sh` on 3b14a97: partition 100% of lines and branches, top 99.9% of lines and 99.8% of branches (the packer's partial words into a queued beat are not reached; 55 lines of constant functions waived) |
-| Mutants | partition, full sign-off on 312827c: 29 of 30 and 19 of 20 in control (80% of control with the design's bench alone); top, mutants alone on aece207's benches: 30 of 30 and 17 of 20. Survivors, each with its argument under the weaknesses below: the partition's configuration handshake compare and enable, and the top's `u_buffer.even` reset value, a descrambler `out_valid` reset and bit 2 of `u_deskew.lock_timer`'s reset value |
+| Mutants | partition, full sign-off on 312827c: 29 of 30 and 19 of 20 in control (80% of control with the design's bench alone); top, full sign-off on 41e7a39: 29 of 30 (the thirtieth hung the bench, which the check does not count as caught) and 17 of 20 in control (16 by the design's own bench alone); on aece207's benches 30 of 30 and 17 of 20. Survivors, each with its argument under the weaknesses below: the partition's configuration handshake compare and enable, and the top's `u_buffer.even` reset value, a descrambler `out_valid` reset and bit 2 of `u_deskew.lock_timer`'s reset value |
 | Partition | 312827c on 3b14a97's RTL: routed without a violation, GDS, abstract LEF and one Liberty view per corner; full sign-off **SIGNOFF PASS**, 26 checks passed (setup +9.6 ps at SS, worst hold +2.1 ps; recorded in runs/signoff.csv; runs/rtl_mends.rst); built again from an empty build folder on dc8bf0e, the same layout, and sign-off again SIGNOFF PASS with the same figures |
-| Top | 1a7e0f2 on 3b14a97's RTL, SRAM banks at the short leg's right end: placed (44% utilization, core_clk +31.8 ps at SS), clock stage +21.7 ps, global route without overflow (core_clk -121.2 ps and 123 pins over the slew limit on its estimate); detailed route 8 violations after 20 iterations (end-of-line keep-outs at lane 5's chain pins); ECO (598 threshold-voltage swaps in the session of both corners, 30 and 4 in the sessions of one corner, one taken back): SS core_clk +4.1 ps, cfg_clk +10.9 ps, FF hold -12.9 ps; GDS, abstract LEF and one Liberty view per corner built (runs/rtl_mends.rst). The route of f0a20cc's floorplan stalled at 2,095 violations after 9 iterations. On the RTL before the mends: routed on the placement of b691132 with the flow of 03709c8, ECO of 4d53da2 (runs/top_route.rst) |
-| Full sign-off of the top | on 1a7e0f2's route, `signoff run signoff/ilkn_rx.toml --record` (started 12:13 UTC): at this commit the run had not ended; of the checks it had ended, size (55,066 cells against 54,000), gatesim (one of 24 runs) and routing (the 8 end-of-line keep-outs) failed, slack (hold at FF -12.9 ps) and electrical (133 slew pins at SS) were open on pending rows that still described 4d53da2's route and are now rewritten for 1a7e0f2, and lock, placement, grid, structure, design, crossings, equiv, parasitics, corners, lvs, power, bench, macros, coverage, ir, clocks, exceptions, constrained, sdc and rtl passed; drc and mutants had not ended; on the RTL before the mends, on 4d53da2's route: SIGNOFF OPEN, 27 checks passed (runs/top_route.rst) |
+| Top | 1a7e0f2 on 3b14a97's RTL, SRAM banks at the short leg's right end: placed (44% utilization, core_clk +31.8 ps at SS), clock stage +21.7 ps, global route without overflow (core_clk -121.2 ps and 123 pins over the slew limit on its estimate); detailed route 8 violations after 20 iterations (end-of-line keep-outs at lane 5's chain pins); ECO (598 threshold-voltage swaps in the session of both corners, 30 and 4 in the sessions of one corner, one taken back): SS core_clk +4.1 ps, cfg_clk +10.9 ps, FF hold -12.9 ps; GDS, abstract LEF and one Liberty view per corner built (runs/rtl_mends.rst); an ECO with cells after routing, outside the flow, cleared the keep-outs but stalled at 124 violations elsewhere, and is not kept (runs/rtl_mends.rst, Cells after routing). The route of f0a20cc's floorplan stalled at 2,095 violations after 9 iterations. On the RTL before the mends: routed on the placement of b691132 with the flow of 03709c8, ECO of 4d53da2 (runs/top_route.rst) |
+| Full sign-off of the top | on 1a7e0f2's route, `signoff run signoff/ilkn_rx.toml --record` on 41e7a39: **SIGNOFF OPEN**, 25 checks passed (lock, placement, grid, structure, design, crossings, equiv, bench, parasitics, corners, coverage, lvs, power, macros, ir, clocks, exceptions, constrained, sdc, gatesim 24 of 24 runs, rtl, mutants, drc, levels, goals); open on their pending rows: size (55,066 cells against 54,000), routing (the 8 end-of-line keep-outs), slack (hold at FF -12.9 ps, 21 endpoints) and electrical (133 slew pins at SS, one output 0.9 fF over its capacitance limit); figures in runs/signoff.csv; on the RTL before the mends, on 4d53da2's route: SIGNOFF OPEN, 27 checks passed (runs/top_route.rst) |
 | Build from a clean checkout | `make -j4 signoff` on 65d58d1: both levels rebuilt to GDS, the top's placement, clock stage and detailed route byte for byte as the working build's; partition SIGNOFF PASS (26 checks), top SIGNOFF OPEN on that commit's pending rows, own checks failing only on the listed misses; 4 h 01 min (runs/clean_build.rst) |
 | Hand-off views | GDS, netlist, DEF, SDC by mode, abstract LEF and Liberty for SS, TT and FF of both levels (`make lane-views`, `make top-views`); one SPEF of each level, since the kit's extraction rules have one RC corner: a SPEF for each corner is not built |
-| CI | `bash .ci/run` passed from a clean clone of dc8bf0e with an empty HOME and an empty `build/`, 15 of 15 steps in 2,944 s of steps (on three cores beside the partition's detailed route and the top's placement) |
+| CI | `bash .ci/run` passed from a clean clone of 41e7a39 with an empty HOME and an empty `build/`, 15 of 15 steps in 2,082 s of steps (on three cores beside the top's sign-off); the commits after it change only the ECO outside the flow, run records, sign-off figures, pending rows and this README |
 
 ## Targets and results
 
@@ -99,7 +104,7 @@ or a failing test, given in its commit; the mends of 4985bdb and 3b14a97 each ha
 | Static IR drop | 1% partition, 2% top | partition passes signoff ir | signoff ir (312827c) |
 | Cells | partition estimate 21,000; top estimate 18,000 | partition 9,708 in synthesis (signoff size, 3b14a97); top 55,066 in synthesis, buffers and ties aside, against signoff size's ceiling of 54,000 (3b14a97), 66,112 placed cells on f0a20cc | signoff size, runs/rtl_mends.rst |
 | Coverage | 90% lines and branches | partition 100%; top 99.9% of lines, 99.8% of branches (3b14a97) | scripts/coverage.sh |
-| Mutants | 85% of 30, 70% of 20 in control | partition 29 of 30 and 19 of 20 (312827c); top 30 of 30 and 17 of 20 (aece207's benches) | signoff mutants |
+| Mutants | 85% of 30, 70% of 20 in control | partition 29 of 30 and 19 of 20 (312827c); top 29 of 30 and 17 of 20 (full sign-off on 41e7a39) | signoff mutants |
 
 Known weaknesses, each listed in signoff/pending or runs/:
 
@@ -146,7 +151,8 @@ Known weaknesses, each listed in signoff/pending or runs/:
   the channel beside lane 5 and along the strip under them (23 repeaters stand there), and
   read -121.2 ps on the estimate; routed and swapped it passes (+4.1 ps at SS), a thin margin.
   A tie cell drives eight ``u_deskew.ahead`` inputs and two output buffers across the short leg
-  (591.7 ps of slew at FF); the flow splits no tie net by load.
+  (591.7 ps of slew at FF); the flow splits no tie net by load (the ECO after routing above
+  does, outside the flow).
 - The steering's selection packs to the legalizer's limit where global placement puts it, and the
   row between the banks holds little routing room beyond it. On d231336 the detailed router
   slowed to one thread in the one tile where the strip opens into the short leg. Clearing that
@@ -179,15 +185,21 @@ Known weaknesses, each listed in signoff/pending or runs/:
   path at -0.7 ps): hold under that buffer is 1.2 ps at FF, and 2.7 to 2.9 ps under four port
   clock buffers, margins that rest on the session reading hold as sign-off does (both -3.0 ps
   at the worst endpoint on 25a03a6's ECO).
-- A stage that buffers after routing (flow/scripts/top_eco_route.tcl: repeaters on the slew
-  nets, a buffer after the fixed read path's AND5x1, delay buffers on the last hold endpoints,
-  every other cell held in place) is in the repository and not in the flow or CI. It runs at
-  b6ab925, on the swapped database of 25a03a6's ECO. On the routed
-  database the detailed router visits the whole die again (about 15 minutes for its first
-  iteration on 10 threads, 28 to 30 GB), stopped at a scan-enable pin far from every buffer
-  (DRT-1231) until the wires around that pin were taken up, and then did not converge: 153
-  violations after 10 iterations with 22 buffers, most of them shorts of the rerouted read-bus
-  nets in the strip's row (runs/top_route.rst).
+- The ECO with cells after routing (flow/scripts/top_eco_route.tcl: tie cells split by load,
+  delay buffers on the last hold endpoints, the route's last violations routed again with a
+  blockage beside a partition's pin, and buffers for slew and setup behind two switches) is in
+  the repository and not in the flow or CI (`make build/ilkn_rx/6_eco_route.odb` at 3158ae0).
+  On 1a7e0f2's swapped database its detailed route on the routed database stopped once at a
+  scan-enable pin far from every new cell (DRT-1231) until the wires of the 246 nets around it
+  were taken up, and then stalled: at 912 violations with the slew and setup buffers, at 308
+  with the weak drivers' buffers alone, and at 124 with the ties, the hold buffers and the
+  keep-outs alone, where the route alone left 8. The keep-outs themselves were cleared; 61 of
+  the 124 are on macro 0's address repeater nets, whose hold buffers at the macro's pins route
+  the whole net again (runs/rtl_mends.rst, Cells after routing). The same with every wire taken
+  up and the whole top routed again from its global routes (`make
+  build/ilkn_rx/6_eco_route_all.odb`) was started after these figures and is not judged here. On b6ab925 and 25a03a6's database the
+  earlier version of the script did not converge either (153 violations after 10 iterations
+  with 22 buffers; runs/top_route.rst).
 - Global route's repair reads the constraints before any parasitics, so its port budgets take
   their reference register from estimated arrivals; the ECO and the final stage now read them after
   the parasitics, as sign-off does.

@@ -346,3 +346,35 @@ buffers behind two switches, off (``make build/ilkn_rx/6_eco_route.odb`` at 41e7
 third). Not tried: the same cells with every wire taken up and the global routes kept, a full
 detailed route of about 105 minutes; hold buffers only where the net is short; a restart at
 DRT-1231 that takes up only the nets of the pin's own cell.
+
+Sign-off of the top on 1a7e0f2's route
+--------------------------------------
+
+The top bench's transmitter loop sampled ``tx_map_req`` on core_clk's first fall at time 0, from
+X to 0, before the resets were asserted at 1 ps, so that with the random start values of seed 1
+the synthesis netlist's start value (a request for lane 7) reached the far end 60 cycles later
+and lane 7 was removed at link-up. From 3efe668 the loop carries nothing until the core reset
+has been asserted; ``signoff run signoff/ilkn_rx.toml --only gatesim`` on 1a7e0f2's netlists
+then passed all 24 runs (421 s), announce_cases seed 1 on the synthesis netlist among them.
+
+The full sign-off, ``signoff run signoff/ilkn_rx.toml --record --out build/signoff/ilkn_rx -j 8``
+on 41e7a39 (17:12 to about 17:45 UTC, beside CI on three cores), on the final database of
+1a7e0f2's route and ECO::
+
+    OPEN  size         fail cells: 55066 cells (at most 54000), buffers and ties aside
+    OPEN  electrical   fail slew/func/SS: 133 pins over; worst _063144_/A2 0.5964 ns (at most 0.32)
+                       fail capacitance/func/SS: 1 pins over; worst _076475_/Y 23.92 fF (at most 23.04)
+    OPEN  slack        fail hold/func/FF: -0.012862 ns, u_buffer.g_chunk[0].data[5][62] to
+                       u_buffer.g_chunk[0].data[1][0]/SI; 21 of 25069 endpoints miss
+    OPEN  routing      fail rules/Lef58EolKeepOut/M4: 8 (inst:u_lane5 and lane_scan[24] to [27])
+    PASS  gatesim      24 of 24 items passed, 930 s
+    PASS  mutants      2 of 2 items passed, 1928 s
+    PASS  drc          3 of 3 items passed, 1947 s
+    SIGNOFF OPEN ilkn_rx (not signed off): 25 passed; open: size, routing, slack, electrical;
+    not applicable: frozen, antenna, rebuilt, faults, record
+
+Each open item is on its row in signoff/pending. The mutant check caught 29 of 30 (the
+thirtieth hung the bench) and 17 of 20 in control, one more drawn there being equivalent; the
+three survivors in control are those argued in the README (``u_buffer.even``'s reset value, a
+descrambler ``out_valid`` reset, bit 2 of ``u_deskew.lock_timer``'s reset value). The drc deck
+ran on 245 of the die's 1,222 windows. The figures are in runs/signoff.csv.

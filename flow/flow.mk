@@ -164,11 +164,13 @@ build/ilkn_rx/6_eco.odb: build/ilkn_rx/6_route.odb build/ilkn_rx/6_route.spef bu
 	ECO_CFG_STEP=setup_check ECO_IN_ODB=build/ilkn_rx/6_eco_shift_hold.odb ECO_OUT_ODB=$@ \
 	    ECO_CFG_SWAPS=build/ilkn_rx/6_eco_shift_swaps.txt $(call ECO_STEP,setup_check)
 
-# the ECO with cells after the swaps (top_eco_route.tcl): tie cells split by load, delay buffers on
-# the last hold misses, and the nets of the detailed router's last violations routed again. It is
-# not a stage of the flow: on 1a7e0f2's route its detailed route on the routed database stalled
-# with 124 violations, where the route alone left 8 (runs/rtl_mends.rst, "Cells after routing"),
-# so the final stage reads the swapped database; it runs by hand with the targets below
+# the ECO with cells after the swaps (top_eco_route.tcl): tie cells split by load, buffers for slew
+# and setup, delay buffers on the last hold misses, and a blockage beside a partition's pin where
+# the route's last violations lay. The flow's stage (6_eco_route_all.odb) takes up every signal
+# wire and routes the whole top again from the global routes: on 1a7e0f2's route that ended
+# without a violation after 13 iterations, where the route alone left 8. Routing only the changed
+# nets on the routed database (6_eco_route.odb, not a stage of the flow) stalled at 124 with the
+# ties, hold buffers and blockage alone (runs/rtl_mends.rst, "Cells after routing")
 ECO_ROUTE = ECO_IN_ODB=build/ilkn_rx/6_eco.odb ECO_SPEF=build/ilkn_rx/6_route.spef \
 	    ECO_SHIFT_LIST=build/ilkn_rx/6_eco_route_shift.txt ECO_DRC=build/ilkn_rx/7_route_drc.rpt
 build/ilkn_rx/6_eco_route_shift.txt: build/ilkn_rx/6_eco.odb build/ilkn_rx/6_route.spef \
@@ -180,15 +182,15 @@ build/ilkn_rx/6_eco_route.odb: build/ilkn_rx/6_eco_route_shift.txt build/ilkn_rx
 	    $(if $(TOP_DROUTE_END_ITER),TOP_DROUTE_END_ITER=$(TOP_DROUTE_END_ITER)) openroad -exit -no_init \
 	    -threads $(TOP_ROUTE_THREADS) -log build/ilkn_rx/6_eco_route.log flow/scripts/top_eco_route.tcl
 
-# the same cells and the slew and setup buffers, with the whole top routed again from the global
-# routes (ECO_ROUTE_ALL); not a stage of the flow either
+# the flow's stage: the cells, the slew and setup buffers, and the whole top routed again from the
+# global routes (ECO_ROUTE_ALL)
 build/ilkn_rx/6_eco_route_all.odb: build/ilkn_rx/6_eco_route_shift.txt build/ilkn_rx/6_route.odb
 	ECO_ROUTE_STEP=insert ECO_ROUTE_ALL=1 $(ECO_ROUTE) ECO_OUT_ODB=$@ \
 	    ECO_BUFFERS=build/ilkn_rx/6_eco_route_all_cells.txt \
 	    $(if $(TOP_DROUTE_END_ITER),TOP_DROUTE_END_ITER=$(TOP_DROUTE_END_ITER)) openroad -exit -no_init \
 	    -threads $(TOP_ROUTE_THREADS) -log build/ilkn_rx/6_eco_route_all.log flow/scripts/top_eco_route.tcl
 
-build/ilkn_rx/6_final.odb: build/ilkn_rx/6_eco.odb build/ilkn_rx/final.inputs
+build/ilkn_rx/6_final.odb: build/ilkn_rx/6_eco_route_all.odb build/ilkn_rx/final.inputs
 	$(OPENROAD) -log build/ilkn_rx/6_final.log flow/scripts/top_final.tcl
 
 build/ilkn_rx/6_final.gds: build/ilkn_rx/6_final.odb build/ilkn_lane/6_final.gds build/ilkn_rx/gds.inputs

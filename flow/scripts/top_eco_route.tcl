@@ -1,18 +1,21 @@
 # ECO with cells after routing, on the routed top after the threshold-voltage swaps (top_eco.tcl,
-# top_eco_cfg.tcl), for the misses that no swap can take. It is not a stage of the flow (make runs
-# it only when build/ilkn_rx/6_eco_route.odb is asked for, and the final stage reads the swapped
-# database): on 1a7e0f2's route, with the ties, the hold buffers and the keep-outs below (54 cells),
-# its detailed route on the routed database stopped once at DRT-1231 and then stalled at 124
-# violations from its eleventh iteration to its twentieth, where the route alone had left 8
-# (runs/rtl_mends.rst, "Cells after routing"). Its targets:
+# top_eco_cfg.tcl), for the misses that no swap can take. The flow runs it with ECO_ROUTE_ALL set
+# (build/ilkn_rx/6_eco_route_all.odb, which the final stage reads): every signal wire is taken up
+# and the whole top is routed again from the global routes, which on 1a7e0f2's route with 85 cells
+# ended without a violation after 13 iterations. Without it only the changed nets are routed again
+# on the routed database (build/ilkn_rx/6_eco_route.odb, not a stage of the flow): on 1a7e0f2's
+# route, with the ties, the hold buffers and the keep-outs below (54 cells), that stopped once at
+# DRT-1231 and then stalled at 124 violations from its eleventh iteration to its twentieth, where
+# the route alone had left 8 (runs/rtl_mends.rst, "Cells after routing"). Its targets:
 # - tie cells whose one net reaches loads far apart: on 1a7e0f2's route a TIELOx1 drove ten
 #   register inputs across the short leg (up to 573 ps of slew at SS). Each load gets a tie cell
 #   of its own beside it (repair_tie_fanout);
 # - pins over the slew limit, and outputs over their capacitance limit, on nets whose drivers are
 #   already at the fastest flavour: on 1a7e0f2's route, 133 pins at SS on 25 nets, most of them
 #   BUFx2 nets of ten inputs spread 30 to 80 um along the SRAM banks' pin channels (up to 596 ps).
-#   These are listed and left as they are (strong_repeaters and long_net_buffers below, with the
-#   trials that set them). Where long_net_buffers is set, a weak driver gets a buffer beside it
+#   Without ECO_ROUTE_ALL these are listed and left as they are (strong_repeaters and
+#   long_net_buffers below, with the trials that set them). Where long_net_buffers is set (as with
+#   ECO_ROUTE_ALL), a weak driver gets a buffer beside it
 #   that drives all its loads; where strong_repeaters is set, a strong driver (a buffer of drive 4
 #   and up) gets a repeater halfway to the centroid of its loads over the limit, which then drives
 #   those loads and every load nearer to it than to the driver;

@@ -3,7 +3,7 @@ source flow/scripts/procs.tcl
 read_liberty $kit/lib/NLDM/fakeram_256x128.lib
 read_liberty $kit/lib/NLDM/fakeram7_256x34.lib
 read_liberty build/ilkn_lane/ilkn_lane_slow.lib
-read_db build/ilkn_rx/6_eco.odb
+read_db build/ilkn_rx/6_eco_route_all.odb
 set ::clock_tree_built 1
 read_sdc constraints/ilkn_rx.func.sdc
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl

@@ -347,6 +347,46 @@ third). Not tried: the same cells with every wire taken up and the global routes
 detailed route of about 105 minutes; hold buffers only where the net is short; a restart at
 DRT-1231 that takes up only the nets of the pin's own cell.
 
+Every wire taken up
+-------------------
+
+With ``ECO_ROUTE_ALL`` the same script (3158ae0) puts in all 85 cells of the first run above (18
+tie cells, 13 buffers beside weak drivers and 17 repeaters for slew, one buffer for setup, 36
+hold buffers) and the blockage beside lane 5's pins, then takes up the wires of every signal
+net, 77,193, and routes the whole top again from the global routes, which the incremental global
+route has brought up to date for the new nets. It ran from 17:16 UTC, on four cores until
+17:51 and on 15 after, and ended at 18:49, 71 minutes of detailed routing, peak 38.3 GB.
+Violations after each iteration, from the router's log, against the route from the global
+routes alone (7096030):
+
+==========  ==========  ==========
+Iteration   All wires   7096030
+==========  ==========  ==========
+0           49,943      49,490
+1           17,755      17,587
+2           15,535      15,881
+3           2,394       2,445
+4           876         880
+5           481         589
+6           333         347
+7           209         228
+8           167         160
+9           145         112
+10          35          51
+11, 12      11          40
+13          0           10
+==========  ==========  ==========
+
+It ended without a violation after iteration 13, and without a DRT-1231 stop. From e14f6ff the
+final stage reads this database. The final stage's own report at SS on its extraction reads
+core_clk setup -18.6 ps (5 endpoints, the worst ``u_buffer.g_chunk[0].data[2][32]``), cfg_clk
++5.7 ps, hold +19.2 ps; the threshold-voltage swaps were made on the route before and are not
+made again on this one. A session of one corner each on the same extraction reads hold at FF
++2.7 ps in both modes, and 80 pins over the slew or capacitance limit at SS and 54 at FF, the
+worst 741.3 ps at ``_063144_/A2`` on ``_023127_``: an 80 um net along a bank's pin channel that
+a BUFx4f beside its old BUFx2 driver now drives, so that its wire, not its driver, sets the
+slew. Utilization 45%, 52,374 um2 of cells.
+
 Sign-off of the top on 1a7e0f2's route
 --------------------------------------
 
@@ -378,3 +418,23 @@ thirtieth hung the bench) and 17 of 20 in control, one more drawn there being eq
 three survivors in control are those argued in the README (``u_buffer.even``'s reset value, a
 descrambler ``out_valid`` reset, bit 2 of ``u_deskew.lock_timer``'s reset value). The drc deck
 ran on 245 of the die's 1,222 windows. The figures are in runs/signoff.csv.
+
+The full sign-off of e14f6ff's final database, the route with every wire taken up,
+``signoff run signoff/ilkn_rx.toml --record --out build/signoff/ilkn_rx -j 14`` (19:00 to
+19:18 UTC; the figures in runs/signoff.csv are now this run's)::
+
+    OPEN  size         fail cells: 55066 cells (at most 54000), buffers and ties aside
+    OPEN  electrical   fail slew/func/SS: 80 pins over; worst _063144_/A2 0.7413 ns (at most 0.32)
+                       fail capacitance/func/SS: 1 pins over; worst _076475_/Y 23.57 fF (at most 23.04)
+    OPEN  slack        fail setup/func/SS: -0.018571 ns, u_packer.route_select0[13] to
+                       u_buffer.g_chunk[0].data[2][32]/D; 5 of 25141 endpoints miss
+    PASS  routing      6 of 6 items passed, 674 s
+    PASS  mutants      2 of 2 items passed, 982 s
+    PASS  drc          3 of 3 items passed, 1092 s
+    SIGNOFF OPEN ilkn_rx (not signed off): 26 passed; open: size, slack, electrical;
+    not applicable: frozen, antenna, rebuilt, faults, record
+
+Hold now passes at every corner in both modes (+2.7 ps at FF), and routing passes. Setup at SS
+misses by 18.6 ps, since the threshold-voltage swaps were made on the route before. The own
+clock check on this database reads core_clk insertion 632.1 ps against 595 and skew 147.7 ps
+against 80 (SLVT share 0.8%); flat timing, Gray skew and scan shift were not run on it.

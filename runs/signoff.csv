@@ -26,16 +26,16 @@ ilkn_rx,bench_payload_gbps_7_lanes_beats_per_cycle,0.606
 ilkn_rx,bench_payload_gbps_beats_per_cycle,0.691
 ilkn_rx,bench_short_payload_gbps,147.48
 ilkn_rx,bench_short_payload_gbps_beats_per_cycle,0.952
-ilkn_rx,cell_area_um2,11723.2
+ilkn_rx,cell_area_um2,11730.2
 ilkn_rx,core_area_um2,115786
 ilkn_rx,die_area_um2,117334
 ilkn_rx,excepted_endpoints,176
 ilkn_rx,exceptions,17
-ilkn_rx,hold_slack_ns,-0.012862
+ilkn_rx,hold_slack_ns,0.002704
 ilkn_rx,max_delays_ns,0.5
 ilkn_rx,period_ns,0.941176
-ilkn_rx,power_mw,140.102
-ilkn_rx,setup_slack_ns,0.004056
+ilkn_rx,power_mw,140.112
+ilkn_rx,setup_slack_ns,-0.018571
 ilkn_rx,synth_cells,61386
 ilkn_rx,timed_endpoints,50065
-ilkn_rx,wire_length_um,1.26431e+06
+ilkn_rx,wire_length_um,1.26495e+06

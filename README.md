@@ -17,8 +17,8 @@ placed eight times, and the top `ilkn_rx` with ten SRAM macros.
 
 The routed partition on the mended RTL (left, 32.8 x 108 um; the same layout on f0a20cc,
 312827c and dc8bf0e) and the routed top of 1a7e0f2 on the mended RTL, with the SRAM banks at
-the short leg's right end (below, drawn from its final database after the ECO, which swaps
-threshold voltages and changes no wire).
+the short leg's right end (below, drawn from its final database of e14f6ff, after the swaps and
+the ECO that adds cells and routes the whole top again).
 
 ![ilkn_rx routed](runs/ilkn_rx_route.png)
 
@@ -44,25 +44,29 @@ with every recorded figure unchanged (runs/signoff.csv).
 The top is routed on the mended RTL (1a7e0f2). With the SRAM banks moved to the right end of
 the short leg, the pin channel of the first pairs no longer opens into the steering's selection,
 and the detailed route went from 49,490 violations to 8 in 20 iterations, where f0a20cc's
-floorplan stalled at 2,095 after 9. The 8 left are end-of-line keep-outs on M4 at lane 5's
-chain pins (``lane_scan[24]`` to ``[27]``). After the ECO, setup passes at SS (core_clk +4.1 ps,
-cfg_clk +10.9 ps). The top's full sign-off on that route (`signoff run signoff/ilkn_rx.toml
---record` on 41e7a39, 17:12 to 17:50 UTC) ends in **SIGNOFF OPEN**, not signed off: 25 checks
-pass, drc, lvs, gatesim (24 of 24 runs, now that the bench's transmitter loop no longer samples
-a netlist's start values before the first reset, 3efe668) and mutants among them, and four are
-open on their rows in signoff/pending: hold misses at FF by 12.9 ps (21 endpoints, scan hops),
-133 pins are over the slew limit at SS, the synthesis netlist has 55,066 cells against the
-ceiling of 54,000, and routing counts the 8 violations. An ECO with cells after routing,
-outside the flow, clears the 8 and puts delay buffers on the hold endpoints, but its route on
-the routed database stalled at 124 violations elsewhere (runs/rtl_mends.rst, Cells after
-routing), so the final database is still the swapped one. The global
+floorplan stalled at 2,095 after 9; the 8 were end-of-line keep-outs on M4 at lane 5's chain
+pins. On that route the threshold-voltage swaps met setup at SS (core_clk +4.1 ps), and its full
+sign-off (on 41e7a39) ended in SIGNOFF OPEN with 25 checks passed and size, routing, hold at FF
+(-12.9 ps) and slew open. From e14f6ff the flow adds an ECO after the swaps that puts in 85 cells
+(tie cells split by load, buffers for slew and setup, delay buffers on the hold endpoints) and a
+blockage beside lane 5's chain pins, takes up every signal wire and routes the whole top again
+from its global routes: that route ended **without a violation** after 13 iterations. Routing
+only the changed nets on the routed database had stalled at 124 to 912 violations
+(runs/rtl_mends.rst, Cells after routing, Every wire taken up). The top's full sign-off on that
+database (`signoff run signoff/ilkn_rx.toml --record` on e14f6ff) ends in **SIGNOFF OPEN**, not
+signed off, with 26 checks passed: routing and drc now pass and hold passes at every corner and
+mode, but setup misses at SS by 18.6 ps (5
+endpoints into the receive buffer's chunk registers), since the swaps were made on the route
+before and are not made again on this one; 80 pins are over the slew limit at SS (worst
+741.3 ps, on BUFx4f-driven nets along the banks' pin channels, whose wires set the slew); and
+the synthesis netlist has 55,066 cells against the ceiling of 54,000. Each is on its row in
+signoff/pending. The global
 route's estimate read core_clk -121.2 ps, where a read bit of lane 0 ran through the strip under
-the partitions, and a tie cell drives ten loads across the short leg (runs/rtl_mends.rst,
-Banks at the short leg's right end).
+the partitions (runs/rtl_mends.rst, Banks at the short leg's right end).
 
 Layout figures in the tables below that name no later commit are of 4d53da2's route, on the RTL
 before the mends, which is no longer built; the figures of the top on the mended RTL are of
-1a7e0f2. Figures that rest on the typical-only SRAM views are
+1a7e0f2's route and of e14f6ff's, which the flow now builds, as each names. Figures that rest on the typical-only SRAM views are
 estimates.
 
 The RTL was frozen at 272d63e. From then on an RTL change needs a reason from a report, a review
@@ -77,11 +81,11 @@ or a failing test, given in its commit; the mends of 4985bdb and 3b14a97 each ha
 | Coverage | `scripts/coverage.sh` on 3b14a97: partition 100% of lines and branches, top 99.9% of lines and 99.8% of branches (the packer's partial words into a queued beat are not reached; 55 lines of constant functions waived) |
 | Mutants | partition, full sign-off on 312827c: 29 of 30 and 19 of 20 in control (80% of control with the design's bench alone); top, full sign-off on 41e7a39: 29 of 30 (the thirtieth hung the bench, which the check does not count as caught) and 17 of 20 in control (16 by the design's own bench alone); on aece207's benches 30 of 30 and 17 of 20. Survivors, each with its argument under the weaknesses below: the partition's configuration handshake compare and enable, and the top's `u_buffer.even` reset value, a descrambler `out_valid` reset and bit 2 of `u_deskew.lock_timer`'s reset value |
 | Partition | 312827c on 3b14a97's RTL: routed without a violation, GDS, abstract LEF and one Liberty view per corner; full sign-off **SIGNOFF PASS**, 26 checks passed (setup +9.6 ps at SS, worst hold +2.1 ps; recorded in runs/signoff.csv; runs/rtl_mends.rst); built again from an empty build folder on dc8bf0e, the same layout, and sign-off again SIGNOFF PASS with the same figures |
-| Top | 1a7e0f2 on 3b14a97's RTL, SRAM banks at the short leg's right end: placed (44% utilization, core_clk +31.8 ps at SS), clock stage +21.7 ps, global route without overflow (core_clk -121.2 ps and 123 pins over the slew limit on its estimate); detailed route 8 violations after 20 iterations (end-of-line keep-outs at lane 5's chain pins); ECO (598 threshold-voltage swaps in the session of both corners, 30 and 4 in the sessions of one corner, one taken back): SS core_clk +4.1 ps, cfg_clk +10.9 ps, FF hold -12.9 ps; GDS, abstract LEF and one Liberty view per corner built (runs/rtl_mends.rst); an ECO with cells after routing, outside the flow, cleared the keep-outs but stalled at 124 violations elsewhere, and is not kept (runs/rtl_mends.rst, Cells after routing). The route of f0a20cc's floorplan stalled at 2,095 violations after 9 iterations. On the RTL before the mends: routed on the placement of b691132 with the flow of 03709c8, ECO of 4d53da2 (runs/top_route.rst) |
-| Full sign-off of the top | on 1a7e0f2's route, `signoff run signoff/ilkn_rx.toml --record` on 41e7a39: **SIGNOFF OPEN**, 25 checks passed (lock, placement, grid, structure, design, crossings, equiv, bench, parasitics, corners, coverage, lvs, power, macros, ir, clocks, exceptions, constrained, sdc, gatesim 24 of 24 runs, rtl, mutants, drc, levels, goals); open on their pending rows: size (55,066 cells against 54,000), routing (the 8 end-of-line keep-outs), slack (hold at FF -12.9 ps, 21 endpoints) and electrical (133 slew pins at SS, one output 0.9 fF over its capacitance limit); figures in runs/signoff.csv; on the RTL before the mends, on 4d53da2's route: SIGNOFF OPEN, 27 checks passed (runs/top_route.rst) |
+| Top | 1a7e0f2 on 3b14a97's RTL, SRAM banks at the short leg's right end: placed (44% utilization, core_clk +31.8 ps at SS), clock stage +21.7 ps, global route without overflow (core_clk -121.2 ps and 123 pins over the slew limit on its estimate); detailed route 8 violations after 20 iterations (end-of-line keep-outs at lane 5's chain pins); ECO (598 threshold-voltage swaps in the session of both corners, 30 and 4 in the sessions of one corner, one taken back): SS core_clk +4.1 ps, cfg_clk +10.9 ps, FF hold -12.9 ps; then, from e14f6ff, the ECO with cells after routing (18 tie cells, 31 slew and setup buffers, 36 hold buffers, a blockage beside lane 5's chain pins) with every wire taken up and the whole top routed again: no violation after 13 iterations; final report SS core_clk -18.6 ps (5 endpoints), cfg_clk +5.7 ps; 45% utilization; GDS, abstract LEF and one Liberty view per corner built from it (runs/rtl_mends.rst, Every wire taken up). Routing only the changed nets on the routed database stalled at 124 to 912 violations (Cells after routing). The route of f0a20cc's floorplan stalled at 2,095 violations after 9 iterations. On the RTL before the mends: routed on the placement of b691132 with the flow of 03709c8, ECO of 4d53da2 (runs/top_route.rst) |
+| Full sign-off of the top | on e14f6ff's final database (1a7e0f2's route taken up and routed again with the ECO's cells), `signoff run signoff/ilkn_rx.toml --record` (19:00 to 19:18 UTC): **SIGNOFF OPEN**, 26 checks passed (lock, placement, grid, structure, design, crossings, equiv, bench, coverage, macros, parasitics, corners, gatesim 24 of 24 runs, power, lvs, ir, exceptions, clocks, constrained, sdc, routing, rtl, mutants 29 of 30 and 17 of 20 in control, drc, levels, goals); open on their pending rows: size (55,066 cells against 54,000), slack (setup at SS -18.6 ps, 5 endpoints; hold passes) and electrical (80 slew pins at SS, one output 0.5 fF over its capacitance limit); figures in runs/signoff.csv. On 41e7a39, on 1a7e0f2's route with its swaps: SIGNOFF OPEN, 25 checks passed, open size, routing (8), slack (hold -12.9 ps) and electrical (133 slew pins). On the RTL before the mends, on 4d53da2's route: SIGNOFF OPEN, 27 checks passed (runs/top_route.rst) |
 | Build from a clean checkout | `make -j4 signoff` on 65d58d1: both levels rebuilt to GDS, the top's placement, clock stage and detailed route byte for byte as the working build's; partition SIGNOFF PASS (26 checks), top SIGNOFF OPEN on that commit's pending rows, own checks failing only on the listed misses; 4 h 01 min (runs/clean_build.rst) |
 | Hand-off views | GDS, netlist, DEF, SDC by mode, abstract LEF and Liberty for SS, TT and FF of both levels (`make lane-views`, `make top-views`); one SPEF of each level, since the kit's extraction rules have one RC corner: a SPEF for each corner is not built |
-| CI | `bash .ci/run` passed from a clean clone of 41e7a39 with an empty HOME and an empty `build/`, 15 of 15 steps in 2,082 s of steps (on three cores beside the top's sign-off); the commits after it change only the ECO outside the flow, run records, sign-off figures, pending rows and this README |
+| CI | `bash .ci/run` passed from a clean clone of 41e7a39 with an empty HOME and an empty `build/`, 15 of 15 steps in 2,082 s of steps (on three cores beside the top's sign-off); the commits after it change the ECO script, the top's stages after routing (which CI does not build), run records, sign-off figures, pending rows and this README |
 
 ## Targets and results
 
@@ -90,21 +94,21 @@ or a failing test, given in its commit; the mends of 4985bdb and 3b14a97 each ha
 | Payload of the sustained workload | at least 185 Gb/s | 188.07 Gb/s (0.691 beats a cycle) | bench `workload` |
 | Lane removal under traffic, 256-word metaframes | nothing lost or reordered at 7/8 rate | nothing lost, 164.95 Gb/s on 7 lanes | bench `lane_removal` |
 | Short packets at line rate | nothing lost | nothing lost, 0.952 beats a cycle | bench `short_packets` |
-| Setup slack at SS, 5% OCV, locked uncertainty | 0 at sign-off | partition routed: met, +9.6 ps on 312827c (own report core_clk +10.9 ps, rx_clk +331.0 ps); top routed on the mended RTL (1a7e0f2, ECO, own report): core_clk +4.1 ps, cfg_clk +10.9 ps, sign-off slack passing setup at every corner; before the mends: met (signoff slack on 4d53da2, +1.9 ps at SS into the CSR's read data in cfg_clk; own report core_clk +4.6 ps, cfg_clk +1.9 ps) | runs/lane_route.rst, runs/top_route.rst |
-| Hold slack, uncertainty 8 ps | 0 at every corner | partition on 312827c: met in both modes at every corner, worst +2.1 ps; top on 1a7e0f2: missed at FF by 12.9 ps in both modes (21 endpoints); before the mends, on 4d53da2: missed at FF by 3.0 ps (4 endpoints) and in shift mode by 4.5 ps (6 endpoints) | signoff slack (312827c, 4d53da2) |
+| Setup slack at SS, 5% OCV, locked uncertainty | 0 at sign-off | partition routed: met, +9.6 ps on 312827c (own report core_clk +10.9 ps, rx_clk +331.0 ps); top on the mended RTL: on 1a7e0f2's route with its swaps core_clk +4.1 ps, cfg_clk +10.9 ps (own report), sign-off slack passing setup at every corner (41e7a39); routed again with the ECO's cells (e14f6ff), missed at SS by 18.6 ps in core_clk (5 endpoints, signoff slack), the swaps not made again; before the mends: met (signoff slack on 4d53da2, +1.9 ps at SS into the CSR's read data in cfg_clk; own report core_clk +4.6 ps, cfg_clk +1.9 ps) | runs/lane_route.rst, runs/top_route.rst |
+| Hold slack, uncertainty 8 ps | 0 at every corner | partition on 312827c: met in both modes at every corner, worst +2.1 ps; top on 1a7e0f2's route with its swaps: missed at FF by 12.9 ps in both modes (21 endpoints, 41e7a39); routed again with the ECO's cells (e14f6ff): met at every corner in both modes (signoff slack); before the mends, on 4d53da2: missed at FF by 3.0 ps (4 endpoints) and in shift mode by 4.5 ps (6 endpoints) | signoff slack (312827c, 41e7a39, e14f6ff, 4d53da2) |
 | Fixed read path, lane 0 to the steering register | one core_clk cycle | routed b691132 with the flow of 03709c8, ECO of 4d53da2: met in the top's sign-off (setup at SS passes) and +1.8 ps flat across the levels at `u_deskew.sync_now[0]`, with the slower buffer above its register's clock leaf kept (-0.7 ps and -9.5 ps flat when the ECO's hold check gave it back) | signoff slack, check-flat-timing |
 | Gray bus datapath delay / bit-to-bit skew | 500 ps / 100 ps | max delay in the SDC, signoff constrained passes; skew 8.8, 15.6, 7.0 and 18.8 ps on the four buses (routed partition, 93d68de) | check-gray-skew-lane |
-| Clock skew per domain and level | 80 ps | partition routed: rx_clk 41.8 ps, core_clk 33.6 ps; top routed on 1a7e0f2: core_clk 148.7 ps, cfg_clk 22.0 ps, cfg_clk to core_clk 148.7 ps; on 4d53da2: core_clk 100.4 ps, cfg_clk 8.1 ps, cfg_clk to core_clk 100.4 ps, through the hierarchy 100.4 ps against 100 (ECO of 4d53da2) | make metrics |
-| Insertion delay | rx_clk 350 ps, core_clk 595 ps, cfg_clk 420 ps | rx_clk 281.4 ps from the partition pin (partition alone), 265.5 ps from the top's driver of each partition pin; core_clk 634.2 ps at a packer queue register and 565.8 ps to the partitions, cfg_clk 293.4 ps on 1a7e0f2; before the mends core_clk 607.1 ps at a deskew register (`u_deskew.difference_raw[19]`), 547.5 ps to the partitions' registers; cfg_clk 231.6 ps from its divider (routed, ECO of 4d53da2) | make metrics |
+| Clock skew per domain and level | 80 ps | partition routed: rx_clk 41.8 ps, core_clk 33.6 ps; top routed on 1a7e0f2: core_clk 148.7 ps, cfg_clk 22.0 ps, cfg_clk to core_clk 148.7 ps; routed again with the ECO's cells (e14f6ff): core_clk 147.7 ps, cfg_clk 20.2 ps; on 4d53da2: core_clk 100.4 ps, cfg_clk 8.1 ps, cfg_clk to core_clk 100.4 ps, through the hierarchy 100.4 ps against 100 (ECO of 4d53da2) | make metrics |
+| Insertion delay | rx_clk 350 ps, core_clk 595 ps, cfg_clk 420 ps | rx_clk 281.4 ps from the partition pin (partition alone), 265.5 ps from the top's driver of each partition pin; core_clk 634.2 ps at a packer queue register and 565.8 ps to the partitions, cfg_clk 293.4 ps on 1a7e0f2 (632.1, 567.3 and 292.0 ps routed again with the ECO's cells, e14f6ff); before the mends core_clk 607.1 ps at a deskew register (`u_deskew.difference_raw[19]`), 547.5 ps to the partitions' registers; cfg_clk 231.6 ps from its divider (routed, ECO of 4d53da2) | make metrics |
 | Port budgets | SerDes 435/40 ps, output bus 425 ps, ready 470 ps, transmitter 330 ps, AXI 850 ps | in the SDC through at_mean_arrival; sdc check passes at both levels | signoff sdc |
 | Utilization | partition 57%, top 52% | partition 58% placed, 64% routed (312827c); top 43.0% placed on 7096030 (check_floorplan); see runs/top_route.rst | runs/runs.rst |
 | Channels between partitions | at most 12 um | 4.32 um | check_floorplan |
-| SLVT share per level | at most 35% | partition 2.9% with its trees; top 0.7% routed after the ECO (1a7e0f2; 1.0% on 03709c8) | check_vt |
-| Routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6, top on M2 to M7; signoff routing passes at both levels | signoff routing (deaac4a, 03709c8) |
+| SLVT share per level | at most 35% | partition 2.9% with its trees; top 0.8% on e14f6ff's final database (0.7% on 1a7e0f2's, 1.0% on 03709c8's) | check_vt |
+| Routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6, top on M2 to M7; signoff routing passes at both levels | signoff routing (deaac4a, 03709c8, e14f6ff) |
 | Static IR drop | 1% partition, 2% top | partition passes signoff ir | signoff ir (312827c) |
 | Cells | partition estimate 21,000; top estimate 18,000 | partition 9,708 in synthesis (signoff size, 3b14a97); top 55,066 in synthesis, buffers and ties aside, against signoff size's ceiling of 54,000 (3b14a97), 66,112 placed cells on f0a20cc | signoff size, runs/rtl_mends.rst |
 | Coverage | 90% lines and branches | partition 100%; top 99.9% of lines, 99.8% of branches (3b14a97) | scripts/coverage.sh |
-| Mutants | 85% of 30, 70% of 20 in control | partition 29 of 30 and 19 of 20 (312827c); top 29 of 30 and 17 of 20 (full sign-off on 41e7a39) | signoff mutants |
+| Mutants | 85% of 30, 70% of 20 in control | partition 29 of 30 and 19 of 20 (312827c); top 29 of 30 and 17 of 20 (full sign-off on 41e7a39 and on e14f6ff) | signoff mutants |
 
 Known weaknesses, each listed in signoff/pending or runs/:
 
@@ -146,13 +150,21 @@ Known weaknesses, each listed in signoff/pending or runs/:
   pin channel of macros 0, 1, 4 and 5 opened into the selection's row (2,095 violations after 9
   iterations, 1,960 in a 15 um box there). With the banks at the short leg's right end
   (dc8bf0e) it ends with 8, end-of-line keep-outs on M4 at lane 5's chain pins, which the
-  router did not clear in its last five iterations and no later stage mends (runs/rtl_mends.rst).
+  router did not clear in its last five iterations; the ECO's route with every wire taken up
+  clears them only with a blockage beside those pins (e14f6ff, runs/rtl_mends.rst).
 - On 1a7e0f2's global route a read bit of lane 0 ran from the strip over the partitions down
   the channel beside lane 5 and along the strip under them (23 repeaters stand there), and
-  read -121.2 ps on the estimate; routed and swapped it passes (+4.1 ps at SS), a thin margin.
-  A tie cell drives eight ``u_deskew.ahead`` inputs and two output buffers across the short leg
-  (591.7 ps of slew at FF); the flow splits no tie net by load (the ECO after routing above
-  does, outside the flow).
+  read -121.2 ps on the estimate; routed and swapped it passed (+4.1 ps at SS), a thin margin.
+  A tie cell drove eight ``u_deskew.ahead`` inputs and two output buffers across the short leg
+  (591.7 ps of slew at FF); only the ECO after routing splits tie nets by load (e14f6ff), not
+  placement.
+- The threshold-voltage swaps run before the ECO that routes the whole top again, and are not
+  run again after it, so setup at SS, +4.1 ps on the route before, misses by 18.6 ps on the
+  final route (e14f6ff). The swaps' sessions read a fixed input database and would need that
+  stage's output and its extraction as input.
+- The ECO's slew buffers beside the weak drivers do not bring the long nets along the banks' pin
+  channels under the limit (741.3 ps at SS on an 80 um net now driven by a BUFx4f): their wires
+  set the slew, and they need repeaters along them, or the pin-channel logic nearer its loads.
 - The steering's selection packs to the legalizer's limit where global placement puts it, and the
   row between the banks holds little routing room beyond it. On d231336 the detailed router
   slowed to one thread in the one tile where the strip opens into the short leg. Clearing that
@@ -175,7 +187,8 @@ Known weaknesses, each listed in signoff/pending or runs/:
 - The top's core_clk tree misses its insertion and skew limits routed: 634.2 ps against 595 and
   148.7 ps against 80 at a packer queue register, and the cfg_clk to core_clk balance 148.7 ps
   against 80 on 1a7e0f2 (607.1 and 100.4 ps on 4d53da2's route before the mends; the
-  partitions' registers are reached in 565.8 ps).
+  partitions' registers are reached in 565.8 ps). The flat timing, Gray-skew and scan-shift own
+  checks were last run on 1a7e0f2's database, not on e14f6ff's.
 - The ECO now reads the port registers' clock arrivals as sign-off does (the mean of early and
   late latency against the mean over all registers; before 25a03a6 it read the late arrival
   against the port registers' own mean, 592.4 ps where sign-off reads 519.3 ps, and port skew
@@ -185,21 +198,16 @@ Known weaknesses, each listed in signoff/pending or runs/:
   path at -0.7 ps): hold under that buffer is 1.2 ps at FF, and 2.7 to 2.9 ps under four port
   clock buffers, margins that rest on the session reading hold as sign-off does (both -3.0 ps
   at the worst endpoint on 25a03a6's ECO).
-- The ECO with cells after routing (flow/scripts/top_eco_route.tcl: tie cells split by load,
-  delay buffers on the last hold endpoints, the route's last violations routed again with a
-  blockage beside a partition's pin, and buffers for slew and setup behind two switches) is in
-  the repository and not in the flow or CI (`make build/ilkn_rx/6_eco_route.odb` at 3158ae0).
-  On 1a7e0f2's swapped database its detailed route on the routed database stopped once at a
-  scan-enable pin far from every new cell (DRT-1231) until the wires of the 246 nets around it
-  were taken up, and then stalled: at 912 violations with the slew and setup buffers, at 308
-  with the weak drivers' buffers alone, and at 124 with the ties, the hold buffers and the
-  keep-outs alone, where the route alone left 8. The keep-outs themselves were cleared; 61 of
-  the 124 are on macro 0's address repeater nets, whose hold buffers at the macro's pins route
-  the whole net again (runs/rtl_mends.rst, Cells after routing). The same with every wire taken
-  up and the whole top routed again from its global routes (`make
-  build/ilkn_rx/6_eco_route_all.odb`) was started after these figures and is not judged here. On b6ab925 and 25a03a6's database the
-  earlier version of the script did not converge either (153 violations after 10 iterations
-  with 22 buffers; runs/top_route.rst).
+- The ECO with cells after routing (flow/scripts/top_eco_route.tcl) is a stage of the flow only
+  with every signal wire taken up and the whole top routed again (e14f6ff), 71 minutes of
+  detailed routing at 38 GB. Routing only the changed nets on the routed database
+  (`make build/ilkn_rx/6_eco_route.odb`, outside the flow) stopped once at a scan-enable pin far
+  from every new cell (DRT-1231) until the wires of the 246 nets around it were taken up, and
+  then stalled: at 912 violations with the slew and setup buffers, at 308 with the weak drivers'
+  buffers alone, and at 124 with the ties, the hold buffers and the keep-outs alone, 61 of them
+  on macro 0's address repeater nets, whose hold buffers at the macro's pins route the whole net
+  again (runs/rtl_mends.rst, Cells after routing). The legalizer found no room within 20 um and 5
+  rows for 11 of the 85 cells, in the receive buffer's pin channel, and placed them within 100 um.
 - Global route's repair reads the constraints before any parasitics, so its port budgets take
   their reference register from estimated arrivals; the ECO and the final stage now read them after
   the parasitics, as sign-off does.

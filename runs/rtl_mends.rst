@@ -340,11 +340,10 @@ third, which clears the 8 keep-outs (no violation there names a ``lane_scan`` ne
 124 name the three BUFx16f repeater nets of macro 0's address bits, whose hold buffers at the
 macro's pins route the whole net again, 25 name the hold buffers' nets in the pin channel, and
 38 others. The router does not clear these in its later iterations, where the route from the
-global routes cleared 49,490 in 20. None of the three is kept: the flow's final stage still
-reads the swapped database, and the script stays outside the flow with the slew and setup
-buffers behind two switches, off (``make build/ilkn_rx/6_eco_route.odb`` at 41e7a39 runs the
-third). Not tried: the same cells with every wire taken up and the global routes kept, a full
-detailed route of about 105 minutes; hold buffers only where the net is short; a restart at
+global routes cleared 49,490 in 20. None of the three is kept; with the slew and setup buffers
+behind two switches, off, ``make build/ilkn_rx/6_eco_route.odb`` runs the third (41e7a39 on).
+The same cells with every wire taken up and the global routes kept is the next section, and from
+e14f6ff the flow's stage. Not tried: hold buffers only where the net is short; a restart at
 DRT-1231 that takes up only the nets of the pin's own cell.
 
 Every wire taken up
